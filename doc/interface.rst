@@ -257,8 +257,9 @@ and the NO_MEMBER counter counts it. Otherwise
 ``index = (hash[15:0] * live) >> 16``, and the copy goes to the member
 that is the index-th live member, counting from 0 in ascending j.
 
-If the group's VALID bit is 0, the descriptor gives no copy at all, and
-the GROUP_INVALID counter counts it.
+If the group's VALID bit is 0, the descriptor gives no copy at all, its
+LAG slots are not resolved (so NO_MEMBER does not count them), and the
+GROUP_INVALID counter counts it. It takes one resolver cycle.
 
 A port receives as many copies as the rules above give it: a port that is
 in the bitmap and is also picked from a LAG gets two copies. Software
@@ -302,8 +303,10 @@ Latency
 ~~~~~~~
 
 Counted from the edge on which the ingress port transfers a descriptor
-(edge A) to the edge on which the first copy is seen with ``cpyN_valid``
-high, without contention:
+(edge A) to the edge on which the first copy is transferred at the copy
+port, that is the first edge that samples ``cpyN_valid`` high for it, one
+edge after the lane's copy register loads. Both ends are counted as
+sampling edges, without contention:
 
 .. list-table::
    :header-rows: 1
@@ -326,8 +329,8 @@ In every cycle the counter becomes
 
 ``(load ? load_value : counter) + returned - sent``
 
-where ``returned`` is 1 when a credit that arrived at ``cpyN_credit``
-two edges earlier is counted, and ``sent`` is 1 when a copy leaves. A
+where ``returned`` is 1 on edge X + 1 when ``cpyN_credit`` is high on
+edge X, and ``sent`` is 1 when a copy leaves. A
 credit returned in the cycle that a copy is sent leaves the counter
 unchanged. Software loads each counter once after power-up with the
 free space of its egress buffer (at most 63), while the egress pipe is
