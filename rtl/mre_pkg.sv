@@ -12,9 +12,9 @@ package mre_pkg;
   localparam int SLOTS = 4;
 
   // scan chains of each level
-  localparam int TOP_CHAINS = 6;
+  localparam int TOP_CHAINS = 7;
   localparam int HEAD_CHAINS = 6;
-  localparam int LANE_CHAINS = 14;
+  localparam int LANE_CHAINS = 15;
   localparam int ALL_CHAINS = TOP_CHAINS + HEAD_CHAINS + LANES * LANE_CHAINS;
 
   // credits that the head holds for each lane
