@@ -1,0 +1,169 @@
+Kuantan-MRE design review
+=========================
+
+The plan of Kuantan-MRE was checked against its requirements before any
+design work by working concrete cases through it: area and pins against
+the floorplan, timing budgets across boundaries and corners, the clock and
+power plans, and the design's own hazards. Every row below is a fault
+shown by its failing case, and the design takes the fix given. DR1 to DR8
+were found in the plan. DR9 to DR11 were found later, in the reset and
+start-up rules. The last row is a case that was raised and is not a fault.
+
+The results of the tests and runs are recorded in the run records. A row
+stays open until its run has passed. The testbench runs named below are
+planned, and the floorplan check in CI and the sign-off checks at mre_top
+have not been run yet, so every row is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix as built
+     - Test or run
+   * - DR1
+     - A group with four LAG slots and one bitmap port in a lane gave
+       that lane its first copy 10 cycles after the lane input and 15
+       after the block input, against bounds of 8 and 13. Each slot took
+       six stages, and the bitmap copy waited for the last slot.
+     - high
+     - Five lane stages, R1 to R5. Member data feed the port-up selects
+       directly, the input queue is bypassed when empty, and the walker
+       can take the R4 entry. The copy carries its ingress link in place
+       of a last-copy flag. With k = 4 the copy register loads on E8.
+     - latency run (planned): k = 0 to 4, including a lane whose only
+       copy is the slot 3 pick, first_copy_cycles at most 13, and a
+       lane-level check of the 8-cycle bound.
+   * - DR2
+     - Groups that alternate between two port sets, each within one
+       lane, gave every lane one copy per cycle to send. Each descriptor
+       still cost a walker cycle in the lanes where it had no copy, and
+       the copy rate fell to 67% (57% with four rotating sets).
+     - high
+     - A descriptor with no copy for a lane is dropped at R4, never
+       enters that lane's work queue, and returns its work-queue credit
+       from there.
+     - dr2 and workload runs (planned): alternating and rotating
+       single-lane groups, copy_rate_pct and intake_rate_pct at least 99.
+   * - DR3
+     - Sixteen back-to-back descriptors with k = 4 were all granted on 16
+       credits while the resolver took one every four cycles, so about 12
+       waited in the input queue and overflowed it. Table operations
+       either leaked a credit that no walker returned, which stopped the
+       head after 16 writes, or were not bounded at all.
+     - high
+     - Two credit classes per lane at the head. Input-queue credits (8)
+       are taken by descriptors and lane table operations and returned
+       when the item leaves the input queue. Work-queue credits (16) are
+       taken by descriptors only.
+     - dr3 run (planned): k = 4 at full rate with a burst of 20 table
+       writes and copy credits withheld, assertions that no queue is
+       pushed while full, and credits back at their reset values when
+       idle.
+   * - DR4
+     - With 8 copies held in egress, a core reset alone lost the credits
+       returned during the reset, and software then loaded 8. Three
+       copies overflowed the egress buffer, and the late credits left the
+       counter 3 above the real space for good, or wrapped it and stopped
+       the lane.
+     - high
+     - The copy credit counters are not cleared by the core reset. They
+       count returned credits at all times and are set only by a
+       COPY_CREDIT write.
+     - reset_core run (planned): an egress model returns credits during
+       and after a core reset in mid-burst. The counter plus the copies
+       held in egress equals the loaded value at all times, also with the
+       counter at its maximum.
+   * - DR5
+     - The second synchronizer stage was a scan flop without a reset pin,
+       so the reset could not assert asynchronously. ``ingN_ready`` stayed
+       high for three edges after ``core_rst_n`` fell, and up to 12
+       descriptors were accepted, the last while the head was in reset.
+     - high
+     - mre_reset_sync is two non-scan flops with an asynchronous clear.
+       Every ready output and every accept is gated by the same registered
+       reset that clears the logic behind its port.
+     - reset_core and reset_axi runs (planned): each reset at every phase
+       of both clocks under full ingress and AXI traffic, with an
+       assertion that no handshake completes while the receiving logic is
+       in reset.
+   * - DR6
+     - A table read still waiting in the core behind a stalled egress was
+       cleared by a core reset and never answered, which hung the AXI
+       bus. After an AXI reset alone, an old read completed as the answer
+       to the next one.
+     - high
+     - A core reset answers an outstanding table access with SLVERR.
+       After an AXI reset the core drops the stale completion, and the
+       AXI port keeps its ready outputs low until no table operation is
+       outstanding.
+     - reset_core and reset_axi runs (planned): a stalled egress holds a
+       table read, the reset is asserted, and another address is accessed
+       in the first cycle after the release. The data are checked, and no
+       response is lost or repeated.
+   * - DR7
+     - The lanes' north edges lay on the die's north edge, so the 168
+       copy ports met lane pins with no top buffer between them, which the
+       sign-off electrical check fails, and the top had no rows there.
+     - high
+     - A 4 um strip of top rows between the lanes and the north edge
+       holds the copy port buffers. An 8 um strip under the head along the
+       south edge holds the ingress port buffers.
+     - Floorplan check in CI (the strips and their rows) and the sign-off
+       electrical check at mre_top with an empty port_buffers item. Neither
+       has been run yet.
+   * - DR8
+     - The head at 84 x 84 um came to 55 to 56% with its tap cells,
+       against 54%, and four upright 256x34 SRAMs in one row pressed each
+       pin edge against the back of the next macro.
+     - medium
+     - Outlines sized from cells, tap cells and SRAMs over the core (head
+       86 x 86 um, 53.5% at the estimate). The head's SRAMs stand as two
+       mirrored pairs whose pin edges face a 6 um channel that runs south
+       to the arbiter.
+     - Floorplan check in CI (utilization, macro orientation, pin edges
+       facing a channel), global-route congestion at the SRAM pin edges,
+       and utilization from the sign-off run at mre_head. None has been
+       run yet.
+   * - DR9
+     - The reset synchronizer clears asynchronously, so the start of a
+       reset reached synchronous logic unsynchronized and could be seen
+       on different edges by different registers.
+     - high
+     - The synchronizer output passes two more plain registers in the
+       same domain before any synchronous use, and every ``rst_n``
+       register is driven from the second. The AXI reset is built the
+       same way.
+     - reset_core and reset_axi runs (planned): each reset asserted at
+       several phases of both clocks. Static timing of the reset path,
+       now an ordinary timed path, in the sign-off timing check (not run
+       yet).
+   * - DR10
+     - A core reset cleared the LAG member counts while the member SRAMs
+       kept their tables, so every LAG copy after the reset was dropped
+       without notice.
+     - high
+     - The member counts have no reset and survive a core reset like the
+       SRAM tables. Software writes all 128 after power-up.
+     - reset_core run (planned): LAG traffic after the reset without
+       reloading the tables.
+   * - DR11
+     - After power-up, descriptors were accepted before the tables and
+       the copy credits were loaded.
+     - high
+     - CTRL.ENABLE, a core-domain bit cleared by the core reset, holds
+       ``ingN_ready`` low until software sets it, after loading tables and
+       credits, or at once after a core reset alone, when they are still
+       valid.
+     - reset_core run (planned): ``ingN_ready`` stays low after the reset
+       until ENABLE is set.
+   * - none
+     - Copy and ready outputs were said to miss their 40% and 50%
+       budgets once 500 ps of clock insertion was added.
+     - not a fault
+     - No change. Port budgets are counted from the mean clock arrival at
+       the registers, so the insertion delay is not charged to them. The
+       specification states this in its port budgets.
+     - Sign-off timing at mre_top, which applies that rule (not run yet).
