@@ -1,0 +1,42 @@
+# Equivalence of the netlists against the RTL
+
+SYNTH_EXE ?= gatesyn
+EQUIV_EXE ?= eqcheck
+FLOW_HOME ?= /opt/orfs/flow
+VT_FLAVOURS ?= RVT LVT
+EQUIV_THREADS ?= 4
+EQUIV_WALL ?= 1800
+EQUIV_MODE ?= settled
+EQUIV_SYNTH_DIR ?= build/synth
+EQUIV_PLACE_DIR ?= build
+
+# The checker refuses a path through a symbolic link, and build/ is one.
+EQUIV_DIR = $(realpath build)/equiv
+
+EQUIV_SRAMS_mre_lane = fakeram_256x64 fakeram7_128x64
+EQUIV_SRAMS_mre_head = fakeram7_256x34
+EQUIV_CLOCKS_mre_lane = core_clk
+EQUIV_CLOCKS_mre_head = core_clk
+
+# Run one job: level $(1), kind $(2), netlist $(3), held inputs $(4), ports taken off both sides $(5).
+define equiv_job
+mkdir -p build/equiv
+env EQUIV_DIR=$(EQUIV_DIR) EQUIV_MODE=$(EQUIV_MODE) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL=$(EQUIV_WALL) \
+  VT_FLAVOURS="$(VT_FLAVOURS)" FLOW_HOME=$(FLOW_HOME) SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) \
+  bash tools/equiv/run_job.sh $(1) $(2) $(3) $(EQUIV_SYNTH_DIR)/$(1).stages \
+  "$(EQUIV_SRAMS_$(1))" "$(EQUIV_CLOCKS_$(1))" "$(4)" "$(5)"
+endef
+
+EQUIV_LEVELS = mre_lane mre_head
+
+.PHONY: $(foreach level,$(EQUIV_LEVELS),equiv-$(level) equiv-synth-$(level) equiv-place-$(level))
+
+$(foreach level,$(EQUIV_LEVELS),$(eval equiv-$(level): equiv-synth-$(level) equiv-place-$(level)))
+
+# the synthesized netlist, before scan
+$(addprefix equiv-synth-,$(EQUIV_LEVELS)): equiv-synth-%: $(EQUIV_SYNTH_DIR)/%.v
+	$(call equiv_job,$*,synth,$(EQUIV_SYNTH_DIR)/$*.v,,)
+
+# The placed netlist carries the stitched chains: hold scan_en at 0 and take the scan outputs off.
+$(addprefix equiv-place-,$(EQUIV_LEVELS)): equiv-place-%: $(EQUIV_PLACE_DIR)/%/place.v
+	$(call equiv_job,$*,place,$(EQUIV_PLACE_DIR)/$*/place.v,scan_en=0,scan_out)
