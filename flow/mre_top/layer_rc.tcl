@@ -1,0 +1,6 @@
+# mre_top M8 and M9 resistance
+
+# Give M8 and M9 the extraction rules' sheet resistance, because the platform leaves them at
+# zero and the drop analysis then stops (PSM-0021).
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
