@@ -1,0 +1,61 @@
+{
+  "top": "mre_lane",
+  "files": [
+    "rtl/mre_pkg.sv",
+    "rtl/mre_clock_gate.sv",
+    "rtl/mre_sram_256x64.sv",
+    "rtl/mre_sram_128x64.sv",
+    "rtl/mre_lane*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.975,
+      "target_ns": 0.975
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mre_tb",
+    "files": [
+      "rtl/mre_sram_256x34.sv",
+      "rtl/mre_reset_sync.sv",
+      "rtl/mre_head*.sv",
+      "rtl/mre_top*.sv",
+      "tb/*.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_lane0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/mre_model.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mre_lane/config.mk",
+    "sdc": [
+      "constraints/mre_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_copy_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

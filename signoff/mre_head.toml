@@ -1,0 +1,63 @@
+include = "signoff/mre_head.limits.toml"
+design = "designs/mre_head.json"
+
+[files]
+synth = "build/synth/mre_head.v"
+def = "build/mre_head/place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mre_head.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mre_head.sdc"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["rtl/models/fakeram7_256x34.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# port budgets: the partition's share of each cycle across the top
+[[timing.port]]
+name = ["ing*"]
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["dsc_*", "op_*", "tbl_*", "evt_*", "enable", "rst_n"]
+modes = ["func"]
+input_pct = [0.0, 70.0]
+output_pct = [0.0, 70.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_pct = [0.0, 10.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

@@ -1,0 +1,73 @@
+include = "signoff/mre_lane.limits.toml"
+design = "designs/mre_lane.json"
+
+[files]
+synth = "build/synth/mre_lane.v"
+def = "build/mre_lane/place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mre_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mre_lane.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# port budgets: the partition's share of each cycle across the top
+[[timing.port]]
+name = ["dsc_*"]
+modes = ["func"]
+input_pct = [0.0, 70.0]
+output_pct = [0.0, 70.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["port_up*"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["tbl_*", "evt_*", "rst_n"]
+modes = ["func"]
+input_pct = [0.0, 70.0]
+output_pct = [0.0, 70.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["lane_id*", "scan_en"]
+modes = ["func"]
+input_pct = [0.0, 10.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

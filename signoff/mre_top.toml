@@ -1,0 +1,60 @@
+include = "signoff/mre_top.limits.toml"
+design = "designs/mre_top.json"
+
+# axi_clk is core_clk divided by two outside the block, with rising edges aligned
+related_clocks = [["core_clk", "axi_clk"]]
+
+[files]
+synth = "build/synth/mre_top.v"
+def = "build/mre_top/place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mre_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mre_top.sdc"]
+
+# SRAMs inside the partitions
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["rtl/models/fakeram7_256x34.sv"]
+
+# hardened partitions, by the views of their own layouts
+[[macro]]
+name = "mre_lane"
+lef = "build/mre_lane/views/mre_lane.lef"
+lib = { slow = "build/mre_lane/views/mre_lane_slow.lib", typical = "build/mre_lane/views/mre_lane_typical.lib", fast = "build/mre_lane/views/mre_lane_fast.lib" }
+
+[[macro]]
+name = "mre_head"
+lef = "build/mre_head/views/mre_head.lef"
+lib = { slow = "build/mre_head/views/mre_head_slow.lib", typical = "build/mre_head/views/mre_head_typical.lib", fast = "build/mre_head/views/mre_head_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "each reset is released through its own two-flop synchronizer and then registered twice more in its domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the reset pins drive the synchronous resets directly during test"
