@@ -52,7 +52,9 @@ module mre_lane_walker
   // take the lowest copy left
   assign first = remaining & ~lower;
   assign last = ((remaining & lower) == '0);
-  assign send = head_valid && credit_available;
+  // Send nothing while the reset is active: the copy register is cleared then, so a send would
+  // take a credit that no copy uses.
+  assign send = rst_n && head_valid && credit_available;
   assign retire = send && last;
 
   always_ff @(posedge clk) begin
@@ -103,7 +105,7 @@ module mre_lane_walker
   end
 
   // every entry holds a copy until it retires
-  assert property (@(posedge clk) disable iff (!rst_n) head_valid |-> (remaining != '0))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_valid |-> (remaining != '0))
     else $error("lane walker head without a copy");
 
 endmodule
