@@ -122,16 +122,16 @@ module mre_lane_queue #(
   end
 
   // check the credit scheme
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && full))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && full))
     else $error("push into a full lane queue");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && empty))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && empty))
     else $error("pop from an empty lane queue");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(finish && !head_valid))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(finish && !head_valid))
     else $error("lane queue finish without an item");
 
-  assert property (@(posedge clk) disable iff (!rst_n) held_valid || empty)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) held_valid || empty)
     else $error("lane queue holds entries without a held item");
 
 endmodule
