@@ -107,9 +107,12 @@ if {$mode eq "shift"} {
   set_input_delay {*}$outside -max [expr {0.10 * $period}] $static_in
   set_input_delay {*}$outside -min 0 $static_in
 
-  # scan ports, timed in this mode too from and to the ends of each chain
-  set_input_delay {*}$outside -max [expr {0.50 * $period}] $scan_in
+  # Scan ports are timed in this mode too. The chains start and end at the flops next to their
+  # pins on the south edge, so the partition keeps 20% for one flop, its buffer and a short wire,
+  # and leaves 80% to the top, whose route runs from these pins to its scan pins on the west edge
+  # of the die (lane 3, about 330 um away).
+  set_input_delay {*}$outside -max [expr {0.80 * $period}] $scan_in
   set_input_delay {*}$outside -min 0 $scan_in
-  set_output_delay {*}$outside -max [expr {0.50 * $period}] $scan_out
+  set_output_delay {*}$outside -max [expr {0.80 * $period}] $scan_out
   set_output_delay {*}$outside -min 0 $scan_out
 }

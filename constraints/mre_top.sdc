@@ -111,7 +111,10 @@ if {$mode eq "shift"} {
   set_output_delay {*}$axi_outside -max [expr {0.50 * $axi_period}] $axi_out
   set_output_delay {*}$axi_outside -min 0 $axi_out
 
-  # core reset, static test inputs and scan ports
+  # Core reset, static test inputs and scan ports take half the cycle outside. Inside, a partition's
+  # chain keeps 20% at its own pins, and the rest covers the top's buffered route between those
+  # pins and the west edge, up to about 330 um from lane 3. The top's own chains end next to the
+  # scan pins.
   set_input_delay {*}$core_outside -max [expr {0.50 * $period}] $core_in
   set_input_delay {*}$core_outside -min 0 $core_in
   set_output_delay {*}$core_outside -max [expr {0.50 * $period}] $core_out

@@ -42,6 +42,8 @@
   "spec": "doc/specification.rst",
   "model": "tb/mre_model.sv",
   "macros": [
+    "mre_lane",
+    "mre_head",
     "fakeram7_256x34",
     "fakeram_256x64",
     "fakeram7_128x64"

@@ -11,6 +11,36 @@ file_list = flow/$(1)/rtl.f
 rtl_of = $(wildcard $(shell grep -sv '^\#' $(call file_list,$(1))))
 results = build/$(1)/results/asap7/$(1)/base
 
+# Layout scripts that the stages source; the report, export, view and picture scripts read a
+# finished database and start nothing afresh.
+AFTER_LAYOUT_SCRIPTS = flow/common/export.tcl flow/common/views.tcl flow/common/report_place.tcl \
+  flow/common/place_image.tcl
+layout_scripts = $(filter-out $(AFTER_LAYOUT_SCRIPTS),$(wildcard flow/$(1)/*.tcl) $(wildcard flow/common/*.tcl))
+
+# LEFs of a placed level: the kit's technology and cells, the SRAMs and the partitions' views
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+SRAMS_mre_lane = fakeram_256x64 fakeram7_128x64
+SRAMS_mre_head = fakeram7_256x34
+# The views rule writes every corner's view with the LEF, so the top follows the LEFs.
+PARTITION_VIEWS = $(foreach level,$(PARTITIONS),build/$(level)/views/$(level).lef)
+level_lefs = $(CELL_LEFS) $(foreach macro,$(SRAMS_$(1)),$(PLATFORM_LEF)/$(macro).lef) \
+  $(if $(filter mre_top,$(1)),$(foreach level,$(PARTITIONS),$(abspath build/$(level)/views/$(level).lef)))
+level_libs = $(if $(filter mre_top,$(1)),$(foreach level,$(PARTITIONS),$(abspath build/$(level)/views/$(level)_slow.lib)))
+targets_of = $(if $(filter mre_top,$(1)),flow/mre_top/floorplan.targets,scripts/targets/$(1).targets)
+
+# The top's placement ends with a round of timing repair, for the long routes to its edges.
+placed_db = $(call results,$(1))/$(if $(filter mre_top,$(1)),3_6_place_repair_timing,3_place).odb
+
+# Check a placed level against its floorplan and scan targets; the log stays in build/checks.
+define floorplan_check
+mkdir -p build/checks
+FLOORPLAN_TARGETS=$(call targets_of,$(1)) FLOORPLAN_DESIGN=build/$(1)/place.def \
+  FLOORPLAN_CONFIG=flow/$(1)/config.mk FLOORPLAN_LEFS="$(call level_lefs,$(1))" \
+  openroad -no_init -threads $(FLOW_THREADS) -exit scripts/check_floorplan.tcl > build/checks/$(1).log 2>&1; \
+  status=$$?; grep -E '  (FAIL|SKIP)  |^check_floorplan: (ERROR|$(1):)' build/checks/$(1).log; exit $$status
+endef
+
 .PHONY: synth synth-mre_top
 synth: $(addprefix synth-,$(PARTITIONS)) synth-mre_top
 
@@ -31,14 +61,14 @@ build/synth/$(1).v: $(call rtl_of,$(1)) $(call file_list,$(1)) constraints/$(1).
 
 # A new netlist, constraint or setting starts the layout afresh.
 $(call results,$(1))/1_2_yosys.v: build/synth/$(1).v constraints/$(1).sdc flow/$(1)/config.mk \
-    $(wildcard flow/$(1)/*.tcl) $(wildcard flow/common/*.tcl) flow/common/config.mk flow/common/dont_use.txt
+    $(call layout_scripts,$(1)) flow/common/config.mk flow/common/dont_use.txt
 	rm -rf build/$(1)/results build/$(1)/logs build/$(1)/reports build/$(1)/objects
 	mkdir -p $(call results,$(1))
 	cp build/synth/$(1).v $(call results,$(1))/1_2_yosys.v
 	cp constraints/$(1).sdc $(call results,$(1))/1_2_yosys.sdc
 
 # stages, each up to its database
-.PHONY: floorplan-$(1) global-place-$(1) place-$(1) report-$(1) views-$(1) cts-$(1) clean-$(1)
+.PHONY: floorplan-$(1) global-place-$(1) place-$(1) report-$(1) image-$(1) views-$(1) cts-$(1) clean-$(1)
 floorplan-$(1): $(call results,$(1))/1_2_yosys.v
 	$$(call orfs,$(1),floorplan)
 global-place-$(1): $(call results,$(1))/1_2_yosys.v
@@ -49,11 +79,6 @@ place-$(1): build/$(1)/place.def
 build/$(1)/place.def: $(call results,$(1))/1_2_yosys.v
 	$$(call orfs,$(1),place)
 	$$(call pnr_script,flow/common/export.tcl,PLACED_DB=$(call results,$(1))/3_place.odb OUTPUT=build/$(1)/place)
-
-# placed timing at SS, cell counts and flavour shares
-report-$(1): build/$(1)/place.def
-	$$(call pnr_script,flow/common/report_place.tcl,LEVEL=$(1) PLACED_DB=$(call results,$(1))/3_place.odb) > build/$(1)/report.log
-	head -12 build/$(1)/place_report.txt
 
 # Write the abstract and timing views of the placed partition, one corner a session, so that
 # the fast view never takes the slow clock-to-output.
@@ -73,3 +98,44 @@ clean-$(1):
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call partition_rules,$(level))))
+
+# the top, on the partitions' abstract and slow timing views
+$(call results,mre_top)/1_2_yosys.v: build/synth/mre_top.v constraints/mre_top.sdc flow/mre_top/config.mk \
+    $(call layout_scripts,mre_top) flow/common/dont_use.txt $(PARTITION_VIEWS)
+	rm -rf build/mre_top/results build/mre_top/logs build/mre_top/reports build/mre_top/objects
+	mkdir -p $(call results,mre_top)
+	cp build/synth/mre_top.v $(call results,mre_top)/1_2_yosys.v
+	cp constraints/mre_top.sdc $(call results,mre_top)/1_2_yosys.sdc
+
+.PHONY: floorplan-mre_top global-place-mre_top place-mre_top clean-mre_top
+floorplan-mre_top: $(call results,mre_top)/1_2_yosys.v
+	$(call orfs,mre_top,floorplan)
+global-place-mre_top: $(call results,mre_top)/1_2_yosys.v
+	$(call orfs,mre_top,3_3_place_gp)
+place-mre_top: build/mre_top/place.def
+build/mre_top/place.def: $(call results,mre_top)/1_2_yosys.v
+	$(call orfs,mre_top,place place_repair_timing)
+	$(call pnr_script,flow/common/export.tcl,PLACED_DB=$(call placed_db,mre_top) OUTPUT=build/mre_top/place)
+clean-mre_top:
+	rm -rf build/mre_top
+
+# placed timing at SS, worst paths, cell counts, flavour shares and chains of every level
+LAYOUT_LEVELS = $(PARTITIONS) mre_top
+.PHONY: $(foreach level,$(LAYOUT_LEVELS),report-$(level) image-$(level))
+$(foreach level,$(LAYOUT_LEVELS),report-$(level)): report-%: build/%/place.def
+	$(call pnr_script,flow/common/report_place.tcl,LEVEL=$* PLACED_DB=$(call placed_db,$*) \
+	  VIEW_LIBS="$(call level_libs,$*)") > build/$*/report.log 2>&1 || { tail -20 build/$*/report.log; exit 1; }
+	cat build/$*/place_report.txt
+
+# a picture of the placed level, drawn by OpenROAD from the DEF
+$(foreach level,$(LAYOUT_LEVELS),image-$(level)): image-%: build/%/place.png
+build/%/place.png: build/%/place.def flow/common/place_image.tcl
+	env QT_QPA_PLATFORM=offscreen PLACED_DEF=build/$*/place.def IMAGE=$@ LEFS="$(call level_lefs,$*)" \
+	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/common/place_image.tcl > build/$*/image.log 2>&1 \
+	  || { tail -20 build/$*/image.log; exit 1; }
+	@echo "image: $@"
+
+# one level against its floorplan and scan targets
+.PHONY: $(foreach level,$(LAYOUT_LEVELS),check-floorplan-$(level))
+$(foreach level,$(LAYOUT_LEVELS),check-floorplan-$(level)): check-floorplan-%: build/%/place.def
+	$(call floorplan_check,$*)

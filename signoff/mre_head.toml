@@ -47,6 +47,14 @@ input_pct = [0.0, 10.0]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 80.0]
+output_pct = [0.0, 80.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
 name = ["*"]
 modes = ["func"]
 input_pct = [0.0, 50.0]

@@ -49,10 +49,23 @@ for {set round 0} {$round < 2} {incr round} {
 
 # Snap the core to whole sites and rows, inside a margin for the pins. The margin of 8 rows
 # (2.16 um) puts an SRAM that stands on the core's bottom edge with its M4 pins on track.
-set core_width [expr {ceil($width / $site_width) * $site_width}]
-set core_height [expr {$rows * $row_height}]
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {8 * $row_height}]
+set core_width [expr {ceil($width / $site_width) * $site_width}]
+set core_height [expr {$rows * $row_height}]
+
+# A square level is square at the die, whose margins differ in x and y. Its side is rounded up to
+# OUTLINE_SQUARE_OFFSET over a multiple of OUTLINE_SQUARE_STEP, both whole rows and sites.
+if {[info exists ::env(OUTLINE_SQUARE_STEP)] && $::env(OUTLINE_SQUARE_STEP) ne ""} {
+  set step $::env(OUTLINE_SQUARE_STEP)
+  set offset [expr {[info exists ::env(OUTLINE_SQUARE_OFFSET)] ? $::env(OUTLINE_SQUARE_OFFSET) : 0.0}]
+  set needed [expr {$width * $height}]
+  set spread [expr {$margin_x + $margin_y}]
+  set side [expr {$spread + sqrt($spread * $spread - 4 * $margin_x * $margin_y + $needed)}]
+  set side [expr {ceil(($side - $offset) / $step - 1e-6) * $step + $offset}]
+  set core_width [expr {$side - 2 * $margin_x}]
+  set core_height [expr {$side - 2 * $margin_y}]
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]

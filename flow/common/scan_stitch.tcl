@@ -99,14 +99,23 @@ dict for {domain flops} $domains {
   }
 }
 
-# chain count from the level's scan ports
-set chains 0
-while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} { incr chains }
+# Chain count: every scan port of a partition, or the first SCAN_CHAINS bits at a level whose
+# remaining bits belong to the partitions' chains, which stay connected as the netlist has them.
+set ports 0
+while {[$block findBTerm "scan_in\[$ports\]"] ne "NULL"} { incr ports }
 set outputs 0
 while {[$block findBTerm "scan_out\[$outputs\]"] ne "NULL"} { incr outputs }
-if {$chains == 0 || $chains != $outputs} {
-  error "scan: $chains scan_in and $outputs scan_out ports"
+if {$ports == 0 || $ports != $outputs} {
+  error "scan: $ports scan_in and $outputs scan_out ports"
 }
+set chains $ports
+if {[info exists ::env(SCAN_CHAINS)] && $::env(SCAN_CHAINS) ne ""} {
+  set chains $::env(SCAN_CHAINS)
+  if {![string is integer -strict $chains] || $chains < 1 || $chains > $ports} {
+    error "scan: SCAN_CHAINS '$chains' is not a count from 1 to $ports"
+  }
+}
+puts "scan: $chains of $ports chains stitched at this level"
 
 # Share the chains among the domains by flop count, at least one each.
 set total 0
@@ -136,27 +145,86 @@ dict for {domain share} $shares {
   }
 }
 
-# Cut each domain into horizontal bands of equal count, one a chain. A chain runs east through
-# the lower half of its band and back west through the upper half, so both ends lie at the west.
+# the centre of a port's first pin shape
+proc pin_location {bterm} {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  error "scan: port [$bterm getName] has no place"
+}
+
+# the entry of a flop list nearest to a point
+proc nearest {flops x y} {
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach entry $flops {
+    lassign $entry inst flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
 proc location {inst} {
   lassign [$inst getLocation] x y
   list $x $y
 }
+
+# Pick each chain's ends first, so that every chain starts at the flop nearest its scan_in pin and
+# ends at the flop nearest its scan_out pin, then cut the rest of the domain into horizontal bands
+# of equal count. The middle of a chain runs from its first flop's side of the band along the lower
+# half and back along the upper half.
 set chain_index 0
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 foreach domain [lsort [dict keys $shares]] {
   set share [dict get $shares $domain]
   set flops [lmap inst [dict get $domains $domain] { list $inst {*}[location $inst] }]
+  set ends {}
+  for {set band 0} {$band < $share} {incr band} {
+    set index [expr {$chain_index + $band}]
+    set pair {}
+    foreach port [list "scan_in\[$index\]" "scan_out\[$index\]"] {
+      set found [nearest $flops {*}[pin_location [$block findBTerm $port]]]
+      if {$found < 0} {
+        lappend pair {}
+        continue
+      }
+      lappend pair [lindex $flops $found]
+      set flops [lreplace $flops $found $found]
+    }
+    lappend ends $pair
+  }
   set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
   set count [llength $flops]
   for {set band 0} {$band < $share} {incr band} {
-    set first [expr {$band * $count / $share}]
-    set last [expr {($band + 1) * $count / $share - 1}]
-    set members [lrange $flops $first $last]
+    lassign [lindex $ends $band] first last
+    set first_members [expr {$band * $count / $share}]
+    set last_members [expr {($band + 1) * $count / $share - 1}]
+    set members [lrange $flops $first_members $last_members]
     set half [expr {[llength $members] / 2}]
     set lower [lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]]
     set upper [lsort -integer -decreasing -index 1 [lrange $members $half end]]
-    set order [lmap entry [concat $lower $upper] { lindex $entry 0 }]
+    set middle_x [expr {[llength $members] ? [lindex [lsort -integer -index 1 $members] [expr {$half}] 1] : 0}]
+    if {[lindex $first 1] > $middle_x} {
+      set lower [lreverse $lower]
+      set upper [lreverse $upper]
+    }
+    set order {}
+    foreach entry [concat [list $first] $lower $upper [list $last]] {
+      if {[llength $entry]} { lappend order [lindex $entry 0] }
+    }
+
+    # Refuse to end a chain on a synchronizer's stage, whose flops must stay out of the chains.
+    if {[regexp {_sync\.stage} [[lindex $order end] getName]]} {
+      error "scan: chain $chain_index would end on synchronizer flop [[lindex $order end] getName]"
+    }
 
     # scan_in to the first flop
     set scan_in [$block findBTerm "scan_in\[$chain_index\]"]
@@ -164,6 +232,12 @@ foreach domain [lsort [dict keys $shares]] {
     if {$previous eq "NULL"} {
       set previous [odb::dbNet_create $block "scan_in\[$chain_index\]"]
       $scan_in connect $previous
+    }
+
+    # After placement a port buffer may stand on the scan input already: chain from its output.
+    set readers [lmap iterm [$previous getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $readers] == 1 && [string match BUF* [[[[lindex $readers 0] getInst] getMaster] getName]]} {
+      set previous [pin_net [[[lindex $readers 0] getInst] findITerm Y] "scan_in_net_$chain_index"]
     }
 
     # each flop's QN to the next one's SI
@@ -177,21 +251,42 @@ foreach domain [lsort [dict keys $shares]] {
       puts $report "$chain_index [$inst getName]"
     }
 
-    # The port's tie-off buffer now drives it from the last flop; a bare tie cell gives way to a buffer.
+    # The port's own tie-off buffer now drives it from the last flop. A tie cell, or a net that
+    # other ports share, gives way to a new buffer on a net of the port's own.
     set scan_out [$block findBTerm "scan_out\[$chain_index\]"]
     set out_net [$scan_out getNet]
-    lassign [net_driver $out_net] kind driver
-    set driver_master [expr {$kind eq "pin" ? [[[$driver getInst] getMaster] getName] : ""}]
-    if {[string match BUF* $driver_master]} {
+    set driver_master ""
+    set readers 0
+    if {$out_net ne "NULL"} {
+      lassign [net_driver $out_net] kind driver
+      if {$kind eq "pin"} { set driver_master [[[$driver getInst] getMaster] getName] }
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm isInputSignal]} { incr readers }
+      }
+      incr readers [llength [$out_net getBTerms]]
+    }
+    if {[string match BUF* $driver_master] && $readers == 1} {
       set buffer_input [[$driver getInst] findITerm A]
       set old [$buffer_input getNet]
       $buffer_input connect $previous
       if {$old ne "NULL"} { prune_net $old }
-    } elseif {[string match TIE* $driver_master]} {
-      odb::dbInst_destroy [$driver getInst]
+    } elseif {$out_net eq "NULL" || [regexp {^(TIE|BUF)} $driver_master]} {
+      if {$out_net ne "NULL"} {
+        $scan_out disconnect
+        prune_net $out_net
+      }
+      set port_net [odb::dbNet_create $block "scan_out_net_$chain_index"]
+      $scan_out connect $port_net
       set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain_index"]
       [$buffer findITerm A] connect $previous
-      [$buffer findITerm Y] connect $out_net
+      [$buffer findITerm Y] connect $port_net
+
+      # Where the cells are placed already, set the new buffer on the last flop for legalization.
+      set last_flop [lindex $order end]
+      if {[$last_flop isPlaced]} {
+        $buffer setLocation {*}[$last_flop getLocation]
+        $buffer setPlacementStatus PLACED
+      }
     } else {
       error "scan: scan_out\[$chain_index\] is driven by '$driver_master', not a tie-off"
     }
@@ -201,18 +296,37 @@ foreach domain [lsort [dict keys $shares]] {
 }
 close $report
 
-# every scan flop on a chain and on scan_en, and the clock gates' test pins on scan_en
-set scan_enable_net [[$block findBTerm scan_en] getNet]
+# Every scan flop must be on a chain and on scan_en, and the clock gates' test pins on scan_en,
+# through the port buffer and the buffer tree where placement has built them.
+proc on_scan_enable {net} {
+  set name [$net getName]
+  if {[dict exists $::enable_nets $name]} { return [dict get $::enable_nets $name] }
+  set result 0
+  lassign [net_driver $net] kind driver
+  if {$kind eq "port"} {
+    set result [expr {[$driver getName] eq "scan_en"}]
+  } elseif {$kind eq "pin" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    set input [[[$driver getInst] findITerm A] getNet]
+    set result [expr {$input ne "NULL" && [on_scan_enable $input]}]
+  }
+  dict set ::enable_nets $name $result
+  return $result
+}
+set ::enable_nets {}
 set open 0
 set gates_off 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[regexp {^SDF[HL]x} $master_name]} {
-    if {[[$inst findITerm SI] getNet] eq "NULL" || [[$inst findITerm SE] getNet] ne $scan_enable_net} {
+    set enable [[$inst findITerm SE] getNet]
+    if {[[$inst findITerm SI] getNet] eq "NULL" || $enable eq "NULL" || ![on_scan_enable $enable]} {
       incr open
     }
-  } elseif {[string match ICG* $master_name] && [[$inst findITerm SE] getNet] ne $scan_enable_net} {
-    incr gates_off
+  } elseif {[string match ICG* $master_name]} {
+    set enable [[$inst findITerm SE] getNet]
+    if {$enable eq "NULL" || ![on_scan_enable $enable]} {
+      incr gates_off
+    }
   }
 }
 if {$open} {

@@ -35,6 +35,11 @@ export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 
+# The top's own scan chains are the first TOP_CHAINS bits. after_global_place.tcl stitches them,
+# because the placement groups move the top's flops far from where a first rough placement puts
+# them, and the chains' ends must stay by the scan pins.
+export SCAN_CHAINS := $(shell sed -n 's/.*localparam int TOP_CHAINS = \([0-9]*\);.*/\1/p' $(PROJECT_ROOT)/rtl/mre_pkg.sv)
+
 # Taps, with rows kept clear of a halo round each partition, and the power grid. The rows' halo
 # is the only keep-out: the macro placer's soft blockages would cover the strips and the band.
 export MACRO_PLACE_HALO = 0 0
