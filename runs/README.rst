@@ -1,0 +1,92 @@
+Kuantan-MRE runs
+================
+
+Each row is one run of the flow that decided something. The record named
+in the last column gives its paths, its cause and fix, and the layout
+pictures. Timing is at the SS corner (0.63 V, 100 C) with 5% OCV and 3%
+setup uncertainty, with ideal clocks before the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 001
+     - 538b53c
+     - mre_lane
+     - detailed placement
+     - +77.7
+     - 0
+     - +14.4
+     - not routed
+     - not routed
+     - 2,820 (48.5%)
+     - `001 first placement`_
+   * - 001
+     - 538b53c
+     - mre_head
+     - detailed placement
+     - +84.6
+     - 0
+     - +13.9
+     - not routed
+     - not routed
+     - 862 (55.1%)
+     - `001 first placement`_
+   * - 002
+     - 4fc58f7
+     - mre_top
+     - placement repair
+     - -187.1
+     - -2,358
+     - not read
+     - not routed
+     - not routed
+     - 61.7% with partitions
+     - `002 top scan ports`_
+   * - 003
+     - 08bf0b8
+     - mre_lane
+     - detailed placement
+     - +64.5
+     - 0
+     - +14.2
+     - not routed
+     - not routed
+     - 2,937 (48.5%)
+     - `003 every level placed`_
+   * - 003
+     - 08bf0b8
+     - mre_head
+     - detailed placement
+     - +45.2
+     - 0
+     - +15.3
+     - not routed
+     - not routed
+     - 936 (54.7%)
+     - `003 every level placed`_
+   * - 003
+     - 08bf0b8
+     - mre_top
+     - placement repair
+     - +31.1
+     - 0
+     - +0.9
+     - not routed
+     - not routed
+     - 1,734 (61.8% with partitions)
+     - `003 every level placed`_
+
+.. _001 first placement: 001_first_placement.rst
+.. _002 top scan ports: 002_top_scan_ports.rst
+.. _003 every level placed: 003_every_level_placed.rst
