@@ -9,6 +9,7 @@ SIGNOFF ?= signoff
 include flow/flow.mk
 include tools/sim.mk
 include tools/equiv.mk
+include scripts/checks.mk
 
 .PHONY: help ci function mutants early check-floorplan check-floorplan-cases docs
 
