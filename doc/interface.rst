@@ -448,7 +448,9 @@ an OKAY response.
      - STATUS
      - RO
      - axi
-     - bit 0 a table operation is outstanding in the core
+     - bit 0 a table operation is outstanding: from the edge on which
+       the AXI port takes TBL_WRITE or TBL_READ until its response, and
+       while the core finishes one whose response an AXI reset dropped
    * - 0x0010
      - TBL_ADDR
      - RW
@@ -496,8 +498,12 @@ an OKAY response.
      - core
      - bit i clears COUNTER[i]
 
-Read-write registers take the byte strobes. The RW and axi-domain
-registers are cleared by the AXI reset, and CTRL by the core reset.
+Read-write registers take the byte strobes. A write to a read-only
+register does nothing and is answered OKAY. The axi-domain registers are
+cleared by the AXI reset. CTRL and the counters are in the core domain
+and are cleared by the core reset alone. A table read whose response an
+AXI reset dropped leaves TBL_RDATA0 and TBL_RDATA1 as the reset left
+them, at 0. For the LAG tables (ids 2 to 4) INDEX bits 9:7 are ignored.
 
 Table access
 ~~~~~~~~~~~~

@@ -432,7 +432,7 @@ module mre_top_axi
     case (read_address)
       ADDR_ID: read_value = ID_VALUE;
       ADDR_CTRL: read_value = {31'd0, ctrl_enable};
-      ADDR_STATUS: read_value = {31'd0, table_busy};
+      ADDR_STATUS: read_value = {31'd0, table_busy | write_pending | read_pending};
       ADDR_TBL_ADDR: read_value = {6'd0, tbl_lane, 5'd0, tbl_table, 6'd0, tbl_index};
       ADDR_TBL_WDATA0: read_value = tbl_wdata0;
       ADDR_TBL_WDATA1: read_value = tbl_wdata1;
