@@ -31,11 +31,19 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=dr2",
+      "+test=dr3",
+      "+test=reset",
+      "+test=port_up",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
-    "instance": "dut.u_head"
+    "instance": "dut.u_head",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/mre_model.sv",

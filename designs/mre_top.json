@@ -34,10 +34,18 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=latency",
+      "+test=dr2",
+      "+test=dr3",
+      "+test=reset",
+      "+test=port_up",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/mre_model.sv",
