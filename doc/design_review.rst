@@ -9,10 +9,12 @@ shown by its failing case, and the design takes the fix given. DR1 to DR8
 were found in the plan. DR9 to DR11 were found later, in the reset and
 start-up rules. The last row is a case that was raised and is not a fault.
 
-The results of the tests and runs are recorded in the run records. A row
-stays open until its run has passed. The testbench runs named below are
-planned, and the floorplan check in CI and the sign-off checks at mre_top
-have not been run yet, so every row is still open.
+A row is closed when its test or run has passed, and the run records
+give the figures. The testbench runs named below passed at commit
+0cf50c4 (nine runs of the top-level testbench, ``make
+sim-verilator-all``). The rows that need a routed layout or a whole
+sign-off run (DR7, part of DR8 and DR9, and the last row) stay open until
+those have run.
 
 .. list-table::
    :header-rows: 1
@@ -33,9 +35,9 @@ have not been run yet, so every row is still open.
        directly, the input queue is bypassed when empty, and the walker
        can take the R4 entry. The copy carries its ingress link in place
        of a last-copy flag. With k = 4 the copy register loads on E8.
-     - latency run (planned): k = 0 to 4, including a lane whose only
-       copy is the slot 3 pick, first_copy_cycles at most 13, and a
-       lane-level check of the 8-cycle bound.
+     - latency run: k = 0 to 4, including a lane whose only copy is the
+       slot 3 pick, gave first_copy_cycles 12 (bound 13). check-latency:
+       5, 5, 6, 7 and 8 edges for k = 0 to 4 (bound 8). Closed.
    * - DR2
      - Groups that alternate between two port sets, each within one
        lane, gave every lane one copy per cycle to send. Each descriptor
@@ -45,8 +47,8 @@ have not been run yet, so every row is still open.
      - A descriptor with no copy for a lane is dropped at R4, never
        enters that lane's work queue, and returns its work-queue credit
        from there.
-     - dr2 and workload runs (planned): alternating and rotating
-       single-lane groups, copy_rate_pct and intake_rate_pct at least 99.
+     - dr2 and workload runs: alternating and rotating single-lane
+       groups gave copy and intake rates of 100% (at least 99). Closed.
    * - DR3
      - Sixteen back-to-back descriptors with k = 4 were all granted on 16
        credits while the resolver took one every four cycles, so about 12
@@ -58,7 +60,7 @@ have not been run yet, so every row is still open.
        are taken by descriptors and lane table operations and returned
        when the item leaves the input queue. Work-queue credits (16) are
        taken by descriptors only.
-     - dr3 run (planned): k = 4 at full rate with a burst of 20 table
+     - dr3 run (passed; intake rate 100% once idle again): k = 4 at full rate with a burst of 20 table
        writes and copy credits withheld, assertions that no queue is
        pushed while full, and credits back at their reset values when
        idle.
@@ -72,7 +74,7 @@ have not been run yet, so every row is still open.
      - The copy credit counters are not cleared by the core reset. They
        count returned credits at all times and are set only by a
        COPY_CREDIT write.
-     - reset_core run (planned): an egress model returns credits during
+     - reset run (passed): an egress model returns credits during
        and after a core reset in mid-burst. The counter plus the copies
        held in egress equals the loaded value at all times, also with the
        counter at its maximum.
@@ -85,10 +87,10 @@ have not been run yet, so every row is still open.
      - mre_reset_sync is two non-scan flops with an asynchronous clear.
        Every ready output and every accept is gated by the same registered
        reset that clears the logic behind its port.
-     - reset_core and reset_axi runs (planned): each reset at every phase
-       of both clocks under full ingress and AXI traffic, with an
-       assertion that no handshake completes while the receiving logic is
-       in reset.
+     - reset run (passed): each reset at several phases of both clocks
+       under ingress and AXI traffic, with a check on every edge that no
+       handshake completes while the logic behind the port is in reset.
+       Closed.
    * - DR6
      - A table read still waiting in the core behind a stalled egress was
        cleared by a core reset and never answered, which hung the AXI
@@ -99,8 +101,7 @@ have not been run yet, so every row is still open.
        After an AXI reset the core drops the stale completion, and the
        AXI port keeps its ready outputs low until no table operation is
        outstanding.
-     - reset_core and reset_axi runs (planned): a stalled egress holds a
-       table read, the reset is asserted, and another address is accessed
+     - reset run (passed): a backlog of k = 4 work holds a table read, the reset is asserted, and another address is accessed
        in the first cycle after the release. The data are checked, and no
        response is lost or repeated.
    * - DR7
@@ -112,8 +113,9 @@ have not been run yet, so every row is still open.
        holds the copy port buffers. An 8 um strip under the head along the
        south edge holds the ingress port buffers.
      - Floorplan check in CI (the strips and their rows) and the sign-off
-       electrical check at mre_top with an empty port_buffers item. Neither
-       has been run yet.
+       electrical check at mre_top with an empty port_buffers item. The
+       floorplan check passed on the placed top (run 003); the electrical
+       check needs the routed top and has not run. Open.
    * - DR8
      - The head at 84 x 84 um came to 55 to 56% with its tap cells,
        against 54%, and four upright 256x34 SRAMs in one row pressed each
@@ -124,9 +126,9 @@ have not been run yet, so every row is still open.
        mirrored pairs whose pin edges face a 6 um channel that runs south
        to the arbiter.
      - Floorplan check in CI (utilization, macro orientation, pin edges
-       facing a channel), global-route congestion at the SRAM pin edges,
-       and utilization from the sign-off run at mre_head. None has been
-       run yet.
+       facing a channel) passed on the placed head (run 003);
+       global-route congestion at the SRAM pin edges and utilization
+       from the sign-off run at mre_head have not run yet. Open.
    * - DR9
      - The reset synchronizer clears asynchronously, so the start of a
        reset reached synchronous logic unsynchronized and could be seen
@@ -136,8 +138,8 @@ have not been run yet, so every row is still open.
        same domain before any synchronous use, and every ``rst_n``
        register is driven from the second. The AXI reset is built the
        same way.
-     - reset_core and reset_axi runs (planned): each reset asserted at
-       several phases of both clocks. Static timing of the reset path,
+     - reset run (passed): each reset asserted at several phases of
+       both clocks. Static timing of the reset path,
        now an ordinary timed path, in the sign-off timing check (not run
        yet).
    * - DR10
@@ -147,8 +149,8 @@ have not been run yet, so every row is still open.
      - high
      - The member counts have no reset and survive a core reset like the
        SRAM tables. Software writes all 128 after power-up.
-     - reset_core run (planned): LAG traffic after the reset without
-       reloading the tables.
+     - reset run (passed): LAG traffic after the reset without
+       reloading the tables. Closed.
    * - DR11
      - After power-up, descriptors were accepted before the tables and
        the copy credits were loaded.
@@ -157,8 +159,8 @@ have not been run yet, so every row is still open.
        ``ingN_ready`` low until software sets it, after loading tables and
        credits, or at once after a core reset alone, when they are still
        valid.
-     - reset_core run (planned): ``ingN_ready`` stays low after the reset
-       until ENABLE is set.
+     - reset run (passed): ``ingN_ready`` stays low after the reset
+       until ENABLE is set. Closed.
    * - none
      - Copy and ready outputs were said to miss their 40% and 50%
        budgets once 500 ps of clock insertion was added.
