@@ -320,6 +320,16 @@ module mre_head
     tbl_rdata <= lag_data;
   end
 
+`ifndef SYNTHESIS
+  // Check only after a reset has acted, since gate-level runs start from any state.
+  bit checks_on = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (reset_n === 1'b0) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // check the port rules
   assert property (@(posedge core_clk) (ing0_valid & ing0_ready) |-> reset_n)
     else $error("ingress link 0 transfer while the head is in reset");
@@ -333,7 +343,8 @@ module mre_head
   assert property (@(posedge core_clk) (ing3_valid & ing3_ready) |-> reset_n)
     else $error("ingress link 3 transfer while the head is in reset");
 
-  assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1) op_valid |-> !op_pending)
+  assert property (@(posedge core_clk) disable iff (!checks_on || reset_n !== 1'b1) op_valid |-> !op_pending)
     else $error("table operation while another is pending");
+`endif
 
 endmodule

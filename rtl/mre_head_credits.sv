@@ -60,18 +60,29 @@ module mre_head_credits
     assign iq_nonzero[l] = (iq_next != '0);
     assign wq_nonzero[l] = (wq_next != '0);
 
+`ifndef SYNTHESIS
+    // Check only after a reset has acted, since gate-level runs start from any state.
+    bit checks_on = 1'b0;
+
+    always @(posedge core_clk) begin
+      if (reset_n === 1'b0) begin
+        checks_on <= 1'b1;
+      end
+    end
+
     // check the bounds
-    assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1) iq_count <= IQ_W'(IQ_CREDITS))
+    assert property (@(posedge core_clk) disable iff (!checks_on || reset_n !== 1'b1) iq_count <= IQ_W'(IQ_CREDITS))
       else $error("lane %0d input-queue credits above their reset value", l);
 
-    assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1) wq_count <= WQ_W'(WQ_CREDITS))
+    assert property (@(posedge core_clk) disable iff (!checks_on || reset_n !== 1'b1) wq_count <= WQ_W'(WQ_CREDITS))
       else $error("lane %0d work-queue credits above their reset value", l);
 
-    assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1) take_iq |-> (iq_count != '0))
+    assert property (@(posedge core_clk) disable iff (!checks_on || reset_n !== 1'b1) take_iq |-> (iq_count != '0))
       else $error("lane %0d input-queue credit taken below 0", l);
 
-    assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1) take_wq |-> (wq_count != '0))
+    assert property (@(posedge core_clk) disable iff (!checks_on || reset_n !== 1'b1) take_wq |-> (wq_count != '0))
       else $error("lane %0d work-queue credit taken below 0", l);
+`endif
   end
 
   // Flag the lanes' credits one edge ahead, so that the grant starts from

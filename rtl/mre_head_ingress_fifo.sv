@@ -91,11 +91,22 @@ module mre_head_ingress_fifo
     end
   end
 
+`ifndef SYNTHESIS
+  // Check only after a reset has acted, since gate-level runs start from any state.
+  bit checks_on = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (reset_n === 1'b0) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // check push and pop
-  assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1) push |-> (count != 3'd4))
+  assert property (@(posedge core_clk) disable iff (!checks_on || reset_n !== 1'b1) push |-> (count != 3'd4))
     else $error("push into a full ingress FIFO");
 
-  assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1) pop |-> (count != 3'd0))
+  assert property (@(posedge core_clk) disable iff (!checks_on || reset_n !== 1'b1) pop |-> (count != 3'd0))
     else $error("pop from an empty ingress FIFO");
+`endif
 
 endmodule

@@ -121,17 +121,28 @@ module mre_lane_queue #(
     assign entry[i] = '0;
   end
 
+`ifndef SYNTHESIS
+  // Check only after a reset has acted, since gate-level runs start from any state.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // check the credit scheme
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && full))
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(push && full))
     else $error("push into a full lane queue");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && empty))
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(pop && empty))
     else $error("pop from an empty lane queue");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(finish && !head_valid))
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(finish && !head_valid))
     else $error("lane queue finish without an item");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) held_valid || empty)
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) held_valid || empty)
     else $error("lane queue holds entries without a held item");
+`endif
 
 endmodule

@@ -104,8 +104,19 @@ module mre_lane_walker
     cpy_data <= {handle, lane_id, bitmap_port | picked_port, link};
   end
 
+`ifndef SYNTHESIS
+  // Check only after a reset has acted, since gate-level runs start from any state.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // every entry holds a copy until it retires
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_valid |-> (remaining != '0))
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) head_valid |-> (remaining != '0))
     else $error("lane walker head without a copy");
+`endif
 
 endmodule
