@@ -11,7 +11,7 @@ include tools/sim.mk
 include tools/equiv.mk
 include scripts/checks.mk
 
-.PHONY: help ci function mutants early check-floorplan check-floorplan-cases docs
+.PHONY: help ci ci-layout ci-checks function mutants early check-floorplan-cases check-global-place-cases docs
 
 help:
 	@echo "make ci                 the checks that run on every landing"
@@ -19,7 +19,7 @@ help:
 	@echo "make place-LEVEL        synthesis and layout of a level through placement"
 	@echo "make report-LEVEL       placed timing, cell counts and flavour shares"
 	@echo "make early              early sign-off of every level"
-	@echo "make check-floorplan    floorplan and scan targets of the placed levels"
+	@echo "make check-floorplan-LEVEL  floorplan and scan targets of a placed level"
 
 # lock, design and bench at every level
 function:
@@ -31,22 +31,31 @@ function:
 mutants:
 	$(SIGNOFF) run signoff/mre_top.toml --only mutants --out build/signoff/mre_top.mutants
 
-# constraints and taps before routing: the placed partitions, the top's netlist
-early: place-mre_lane place-mre_head synth-mre_top
+# constraints and taps before routing: the placed lane, the netlists of head and top
+early: place-mre_lane views-mre_lane synth-mre_head synth-mre_top
 	$(SIGNOFF) run signoff/mre_lane.toml --early build/mre_lane/place.def --out build/signoff/mre_lane.early
-	$(SIGNOFF) run signoff/mre_head.toml --early build/mre_head/place.def --out build/signoff/mre_head.early
+	$(SIGNOFF) run signoff/mre_head.toml --early build/synth/mre_head.v --out build/signoff/mre_head.early
 	$(SIGNOFF) run signoff/mre_top.toml --early build/synth/mre_top.v --out build/signoff/mre_top.early
 
-# the placed partitions against their floorplan and scan targets
-check-floorplan: place-mre_lane place-mre_head
-	$(call floorplan_check,mre_lane)
-	$(call floorplan_check,mre_head)
+# global placement: unconstrained endpoints, constraints that match nothing, illegal macros, open supplies
+PLACE_CHECK = PLACE_CHECK_RUN="$(PNR_EXE) -threads $(FLOW_THREADS) -exit" FLOW_HOME=$(FLOW_HOME)
+check-global-place-%: global-place-%
+	$(PLACE_CHECK) PLACED_DB=$(call results,$*)/3_3_place_gp.odb bash scripts/check_global_place.sh $*
+
+# the global placement check must reject each bad input
+check-global-place-cases: global-place-mre_lane
+	$(PLACE_CHECK) PLACED_DB=$(call results,mre_lane)/3_3_place_gp.odb bash tests/cases/global_place/run_cases.sh mre_lane
 
 # the floorplan check must reject each bad input
 check-floorplan-cases:
 	bash tests/cases/floorplan/run_cases.sh
 
-ci: function mutants global-place-mre_lane equiv-mre_lane early check-floorplan check-floorplan-cases
+ci-layout: check-global-place-mre_lane check-global-place-cases equiv-mre_lane early report-mre_lane check-floorplan-mre_lane
+
+ci-checks: check-floorplan-cases check-latency check-latency-case check-xprop check-xprop-case check-vt-cases \
+    check-scan-mre_lane check-scan-cases-mre_lane
+
+ci: function mutants ci-layout ci-checks
 
 docs:
 	mkdir -p build/docs
