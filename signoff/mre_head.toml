@@ -17,6 +17,15 @@ sdc = ["constraints/mre_head.sdc"]
 name = "fakeram7_256x34"
 model = ["rtl/models/fakeram7_256x34.sv"]
 
+# SRAMs of the other partitions, which the top-level testbench also runs
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -21,6 +21,11 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
 
+# SRAMs of the other partitions, which the top-level testbench also runs
+[[macro]]
+name = "fakeram7_256x34"
+model = ["rtl/models/fakeram7_256x34.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
