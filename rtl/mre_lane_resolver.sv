@@ -302,9 +302,11 @@ module mre_lane_resolver
   always_comb begin
     next_valid = r4_first ? '0 : picks_valid;
     next_port = picks_port;
-    if (r4_active) begin
-      next_valid[r4_slot] = pick_owned;
-      next_port[6 * r4_slot +: 6] = pick_port;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (r4_active && (r4_slot == 2'(s))) begin
+        next_valid[s] = pick_owned;
+        next_port[6 * s +: 6] = pick_port;
+      end
     end
   end
 
