@@ -50,7 +50,7 @@ check-global-place-cases: global-place-mre_lane
 check-floorplan-cases:
 	bash tests/cases/floorplan/run_cases.sh
 
-ci-layout: check-global-place-mre_lane check-global-place-cases equiv-mre_lane early report-mre_lane check-floorplan-mre_lane
+ci-layout: check-global-place-mre_lane check-global-place-cases place-mre_lane equiv-mre_lane early report-mre_lane check-floorplan-mre_lane
 
 ci-checks: check-floorplan-cases check-latency check-latency-case check-xprop check-xprop-case check-vt-cases \
     check-scan-mre_lane check-scan-cases-mre_lane
