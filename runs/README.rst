@@ -86,7 +86,19 @@ setup uncertainty, with ideal clocks before the clock tree.
      - not routed
      - 1,734 (61.8% with partitions)
      - `003 every level placed`_
+   * - 004
+     - a635647
+     - mre_top
+     - RTL: testbench, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `004 bench and mutants`_
 
 .. _001 first placement: 001_first_placement.rst
 .. _002 top scan ports: 002_top_scan_ports.rst
 .. _003 every level placed: 003_every_level_placed.rst
+.. _004 bench and mutants: 004_bench_and_mutants.rst
