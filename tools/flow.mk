@@ -13,12 +13,21 @@ $(SYNTH_EXE) tools/synth.tcl $(1) $(call file_list,$(1)) constraints/$(1).sdc bu
 tail -3 build/synth/$(1).log
 endef
 
-# OpenROAD-flow-scripts for level $(1) on the place-and-route tool, for the make targets $(2).
-# Synthesis is done already, so its two results are marked as old and never remade.
+# Options of the tool's own tree builder, which the clock tree stage appends: bound the skew
+# that it may spend on slack (ps).
+PNR_CTS_ARGS = -max_skew 30
+
+# the tool's own repair on extracted parasitics, a hook after detailed routing
+PNR_ROUTED_REPAIR_TCL = $(abspath tools/routed_repair.tcl)
+
+# OpenROAD-flow-scripts for level $(1) on the place-and-route tool, for the make targets $(2),
+# with the settings flow/$(1)/$(3).mk (config.mk if none is named). Synthesis is done already, so
+# its two results are marked as old and never remade.
 define orfs
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
+  DESIGN_CONFIG=$(abspath flow/$(1)/$(or $(3),config).mk) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) PNR_CTS_ARGS="$(PNR_CTS_ARGS)" \
+  PNR_ROUTED_REPAIR_TCL=$(PNR_ROUTED_REPAIR_TCL) \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   -o $(abspath $(call results,$(1)))/1_2_yosys.v \
   -o $(abspath $(call results,$(1)))/1_2_yosys.sdc \
@@ -28,4 +37,10 @@ endef
 # a script of the place-and-route tool, with the environment variables $(2)
 define pnr_script
 env $(2) $(PNR_EXE) -threads $(FLOW_THREADS) -exit $(1)
+endef
+
+# Excerpts of the routed report $(2) (report, then the tool's own log) and the stage logs of the
+# results folder $(3), for level $(1)
+define route_excerpts
+sh tools/route_excerpts.sh $(1) $(2) $(3)
 endef
