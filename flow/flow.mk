@@ -14,8 +14,16 @@ results = build/$(1)/results/asap7/$(1)/base
 # Layout scripts that the stages source; the report, export, view and picture scripts read a
 # finished database and start nothing afresh.
 AFTER_LAYOUT_SCRIPTS = flow/common/export.tcl flow/common/views.tcl flow/common/report_place.tcl \
-  flow/common/place_image.tcl
-layout_scripts = $(filter-out $(AFTER_LAYOUT_SCRIPTS),$(wildcard flow/$(1)/*.tcl) $(wildcard flow/common/*.tcl))
+  flow/common/place_image.tcl flow/common/route_report.tcl flow/common/final_image.tcl
+
+# Scripts and settings of the stages after placement, which a placed level never reads
+BACKEND_SCRIPTS = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/grt_report.tcl \
+  flow/common/fill.tcl flow/common/routing_layers.tcl
+backend_settings = flow/$(1)/backend.mk flow/common/backend.mk $(BACKEND_SCRIPTS) tools/routed_repair.tcl \
+  $(if $(filter mre_top,$(1)),flow/mre_top/balance_cts.tcl flow/mre_top/grt_repair.tcl)
+layout_scripts = $(filter-out $(AFTER_LAYOUT_SCRIPTS) $(BACKEND_SCRIPTS) flow/mre_top/balance_cts.tcl \
+  flow/mre_top/grt_repair.tcl, \
+  $(wildcard flow/$(1)/*.tcl) $(wildcard flow/common/*.tcl))
 
 # LEFs of a placed level: the kit's technology and cells, the SRAMs and the partitions' views
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
@@ -68,7 +76,7 @@ $(call results,$(1))/1_2_yosys.v: build/synth/$(1).v constraints/$(1).sdc flow/$
 	cp constraints/$(1).sdc $(call results,$(1))/1_2_yosys.sdc
 
 # stages, each up to its database
-.PHONY: floorplan-$(1) global-place-$(1) place-$(1) report-$(1) image-$(1) views-$(1) cts-$(1) clean-$(1)
+.PHONY: floorplan-$(1) global-place-$(1) place-$(1) report-$(1) image-$(1) views-$(1) clean-$(1)
 floorplan-$(1): $(call results,$(1))/1_2_yosys.v
 	$$(call orfs,$(1),floorplan)
 global-place-$(1): $(call results,$(1))/1_2_yosys.v
@@ -80,18 +88,16 @@ build/$(1)/place.def: $(call results,$(1))/1_2_yosys.v
 	$$(call orfs,$(1),place)
 	$$(call pnr_script,flow/common/export.tcl,PLACED_DB=$(call results,$(1))/3_place.odb OUTPUT=build/$(1)/place)
 
-# Write the abstract and timing views of the placed partition, one corner a session, so that
-# the fast view never takes the slow clock-to-output.
+# Write the abstract, netlist, parasitics and timing views of the routed partition, one corner a
+# session, so that the fast view never takes the slow clock-to-output.
 views-$(1): build/$(1)/views/$(1).lef
-build/$(1)/views/$(1).lef: build/$(1)/place.def
+build/$(1)/views/$(1).lef: build/$(1)/final.def flow/common/views.tcl
 	mkdir -p build/$(1)/views
-	$$(call pnr_script,flow/common/views.tcl,LEVEL=$(1) VIEW_CORNER=slow PLACED_DB=$(call results,$(1))/3_place.odb)
-	$$(call pnr_script,flow/common/views.tcl,LEVEL=$(1) VIEW_CORNER=typical PLACED_DB=$(call results,$(1))/3_place.odb)
-	$$(call pnr_script,flow/common/views.tcl,LEVEL=$(1) VIEW_CORNER=fast PLACED_DB=$(call results,$(1))/3_place.odb)
-
-# clock tree, with the SRAMs' clock pins on the register tree and the budgets from the built tree
-cts-$(1): build/$(1)/place.def
-	$$(call orfs,$(1),cts)
+	awk '/^NETS/,/^END NETS/' build/$(1)/final.def | grep -q ' M6 ' \
+	  && { echo "views: $(1) has signal wires on M6, which its abstract leaves open"; exit 1; } || true
+	$$(call pnr_script,flow/common/views.tcl,LEVEL=$(1) VIEW_CORNER=fast FINAL_DB=$(call results,$(1))/6_final.odb)
+	$$(call pnr_script,flow/common/views.tcl,LEVEL=$(1) VIEW_CORNER=typical FINAL_DB=$(call results,$(1))/6_final.odb)
+	$$(call pnr_script,flow/common/views.tcl,LEVEL=$(1) VIEW_CORNER=slow FINAL_DB=$(call results,$(1))/6_final.odb)
 
 clean-$(1):
 	rm -rf build/$(1)
@@ -119,6 +125,44 @@ build/mre_top/place.def: $(call results,mre_top)/1_2_yosys.v
 clean-mre_top:
 	rm -rf build/mre_top
 
+# stages after placement, for every level
+define backend_rules
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
+# Clock tree, with the SRAMs' clock pins on the register tree and the budgets from the built tree.
+# The flow keeps a stage that is newer than its input, so the stage and those after it are
+# removed first. The flow's tree stage reads 3_place.odb, so at the top the repaired placement
+# takes its place.
+cts-$(1): $(call results,$(1))/4_cts.odb
+$(call results,$(1))/4_cts.odb: build/$(1)/place.def $(call backend_settings,$(1))
+	rm -f $(call results,$(1))/4_* $(call results,$(1))/5_* $(call results,$(1))/6_*
+	$(if $(filter mre_top,$(1)),cp $(call placed_db,$(1)) $(call results,$(1))/3_place.odb)
+	$$(call orfs,$(1),cts,backend)
+
+# global route with timing repair and antenna repair, to be judged before detailed routing
+grt-$(1): $(call results,$(1))/5_1_grt.odb
+$(call results,$(1))/5_1_grt.odb: $(call results,$(1))/4_cts.odb
+	rm -f $(call results,$(1))/5_* $(call results,$(1))/6_*
+	$$(call orfs,$(1),grt,backend)
+
+# row fill, detailed route, repair on the extracted routes, and filler cells
+route-$(1): $(call results,$(1))/5_route.odb
+$(call results,$(1))/5_route.odb: $(call results,$(1))/5_1_grt.odb
+	rm -f $(call results,$(1))/5_2_* $(call results,$(1))/5_3_* $(call results,$(1))/5_route.* $(call results,$(1))/6_*
+	$$(call orfs,$(1),route,backend)
+
+# final database, GDS, and the DEF and netlist for sign-off
+final-$(1): build/$(1)/final.def
+build/$(1)/final.def: $(call results,$(1))/5_route.odb $(if $(filter mre_top,$(1)),$(PARTITION_GDS))
+	rm -f $(call results,$(1))/6_*
+	$$(call orfs,$(1),finish,backend)
+	$$(call pnr_script,flow/common/export.tcl,PLACED_DB=$(call results,$(1))/6_final.odb OUTPUT=build/$(1)/final)
+	cp $(call results,$(1))/6_final.gds build/$(1)/final.gds
+
+endef
+
+PARTITION_GDS = $(foreach level,$(PARTITIONS),build/$(level)/final.gds)
+$(foreach level,$(PARTITIONS) mre_top,$(eval $(call backend_rules,$(level))))
+
 # placed timing at SS, worst paths, cell counts, flavour shares and chains of every level
 LAYOUT_LEVELS = $(PARTITIONS) mre_top
 .PHONY: $(foreach level,$(LAYOUT_LEVELS),report-$(level) image-$(level))
@@ -133,6 +177,27 @@ build/%/place.png: build/%/place.def flow/common/place_image.tcl
 	env QT_QPA_PLATFORM=offscreen PLACED_DEF=build/$*/place.def IMAGE=$@ LEFS="$(call level_lefs,$*)" \
 	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/common/place_image.tcl > build/$*/image.log 2>&1 \
 	  || { tail -20 build/$*/image.log; exit 1; }
+	@echo "image: $@"
+
+# Routed timing at SS and FF from extracted parasitics, cells, clock tree, and the routing and
+# run-time lines of the stage logs. At the top, each corner reads the partitions' views of it.
+view_libs = $(if $(filter mre_top,$(1)),$(foreach level,$(PARTITIONS),$(abspath build/$(level)/views/$(level)_$(2).lib)))
+.PHONY: $(foreach level,$(LAYOUT_LEVELS),report-final-$(level) image-final-$(level))
+$(foreach level,$(LAYOUT_LEVELS),report-final-$(level)): report-final-%: build/%/route_report.txt
+build/%/route_report.txt: build/%/final.def flow/common/route_report.tcl tools/route_excerpts.sh
+	$(call pnr_script,flow/common/route_report.tcl,LEVEL=$* FINAL_DB=$(call results,$*)/6_final.odb \
+	  OUTPUT=build/$*/route_timing.txt SPEF=build/$*/final.spef SLOW_VIEW_LIBS="$(call view_libs,$*,slow)" \
+	  FAST_VIEW_LIBS="$(call view_libs,$*,fast)") > build/$*/route_report.log 2>&1 \
+	  || { tail -20 build/$*/route_report.log; exit 1; }
+	$(call route_excerpts,$*,build/$*/route_timing.txt build/$*/route_report.log,$(call results,$*)) > $@
+	cat $@
+
+# a picture of the routed level, drawn by OpenROAD from the final DEF
+$(foreach level,$(LAYOUT_LEVELS),image-final-$(level)): image-final-%: build/%/final.png
+build/%/final.png: build/%/final.def flow/common/final_image.tcl
+	env QT_QPA_PLATFORM=offscreen FINAL_DEF=build/$*/final.def IMAGE=$@ LEFS="$(call level_lefs,$*)" \
+	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/common/final_image.tcl \
+	  > build/$*/final_image.log 2>&1 || { tail -20 build/$*/final_image.log; exit 1; }
 	@echo "image: $@"
 
 # one level against its floorplan and scan targets

@@ -1,4 +1,4 @@
-# Abstract and timing view of a placed partition
+# Abstract and timing view of a routed partition
 
 set level $::env(LEVEL)
 set corner $::env(VIEW_CORNER)
@@ -17,10 +17,11 @@ foreach flavour {RVT LVT SLVT} {
 foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_256x34} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
-read_db $::env(PLACED_DB)
+read_db $::env(FINAL_DB)
 
 # Read the constraints without set_driving_cell, because the model would count the clock port's
-# driver into every arc, and without derates, which the top applies to the model once.
+# driver into every arc, and without derates, which the top applies to the model once. The tree
+# is built, so the clocks are propagated and the budgets count from the registers' mean arrival.
 set source [open $root/constraints/$level.sdc]
 set text [read $source]
 close $source
@@ -31,14 +32,42 @@ foreach line [split $text "\n"] {
   puts $stripped $line
 }
 close $stripped
+set ::clock_tree_built 1
 read_sdc $views/$level.view.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# Extract the routed wires. ASAP7 has one set of extraction rules, so every corner's SPEF holds
+# the same resistance and capacitance.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/${level}_$corner.spef
+read_spef $views/${level}_$corner.spef
 
 # The model carries no source latency; the top adds its own trunk.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  write_abstract_lef -bloat_occupied_layers $views/$level.abstract.lef
+  write_verilog $views/$level.v
+
+  # Open M6 to the top. The partition routes its signals up to M5, so its M6 holds only the
+  # supply straps, which stay in the abstract as pins. The views rule checks that no signal wire
+  # of the routed partition lies on M6.
+  set source [open $views/$level.abstract.lef]
+  set lines [split [read $source] "\n"]
+  close $source
+  set abstract [open $views/$level.lef w]
+  set obstruction 0
+  set skip 0
+  foreach line $lines {
+    set words [string trim $line]
+    if {$words eq "OBS"} { set obstruction 1 }
+    if {$obstruction && [string match "END*" $words]} { set obstruction 0 }
+    if {$obstruction && [string match "LAYER *" $words]} {
+      set skip [expr {[lindex $words 1] eq "M6"}]
+    }
+    if {$skip && $obstruction} continue
+    puts $abstract $line
+  }
+  close $abstract
 }
 puts "views: $level $corner written to $views"

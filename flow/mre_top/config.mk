@@ -48,6 +48,7 @@ export MACRO_HALO_Y = 1.08
 export TAP_DISTANCE = 25
 export TAPCELL_TCL = $(COMMON_DIR)/taps.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LEVEL_DIR)/after_pdn.tcl
 
 # routing layers: the top up to M7, with M8 and M9 for power alone
 export MIN_ROUTING_LAYER = M2

@@ -40,3 +40,17 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partitions
   -halo [list $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y) $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y)]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 puts "pdn: top grid to M9, partitions $partitions on M7"
+
+# Keep the top's M6 straps off the partitions for pdngen alone. The partitions' abstracts leave
+# M6 open, so that the top can route signals over them, and without a blockage the straps would
+# cross the partitions, where their V6 arrays stand too close to those on the partitions' pins.
+# after_pdn.tcl removes the blockages again.
+set ::partition_blockages {}
+set m6 [[ord::get_db_tech] findLayer M6]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend ::partition_blockages [odb::dbObstruction_create [ord::get_db_block] $m6 \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+puts "pdn: [llength $::partition_blockages] M6 blockages over the partitions while the grid is built"
