@@ -3,7 +3,8 @@ design = "designs/mre_head.json"
 
 [files]
 synth = "build/synth/mre_head.v"
-def = "build/mre_head/place.def"
+def = "build/mre_head/final.def"
+gds = "build/mre_head/final.gds"
 
 [[mode]]
 name = "func"

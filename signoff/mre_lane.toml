@@ -3,7 +3,8 @@ design = "designs/mre_lane.json"
 
 [files]
 synth = "build/synth/mre_lane.v"
-def = "build/mre_lane/place.def"
+def = "build/mre_lane/final.def"
+gds = "build/mre_lane/final.gds"
 
 [[mode]]
 name = "func"

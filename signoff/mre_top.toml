@@ -6,7 +6,8 @@ related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
 synth = "build/synth/mre_top.v"
-def = "build/mre_top/place.def"
+def = "build/mre_top/final.def"
+gds = "build/mre_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -33,11 +34,13 @@ model = ["rtl/models/fakeram7_256x34.sv"]
 [[macro]]
 name = "mre_lane"
 lef = "build/mre_lane/views/mre_lane.lef"
+gds = "build/mre_lane/final.gds"
 lib = { slow = "build/mre_lane/views/mre_lane_slow.lib", typical = "build/mre_lane/views/mre_lane_typical.lib", fast = "build/mre_lane/views/mre_lane_fast.lib" }
 
 [[macro]]
 name = "mre_head"
 lef = "build/mre_head/views/mre_head.lef"
+gds = "build/mre_head/final.gds"
 lib = { slow = "build/mre_head/views/mre_head_slow.lib", typical = "build/mre_head/views/mre_head_typical.lib", fast = "build/mre_head/views/mre_head_fast.lib" }
 
 [[inserted]]
