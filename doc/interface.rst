@@ -388,7 +388,8 @@ it, and after every descriptor granted before it.
 A write to a table that is kept in every lane writes all four copies. A
 read of such a table returns the copy of the lane named by
 TBL_ADDR.LANE. Ids 6 and 7 are reserved: a write does nothing and a read
-returns 0. Unused data bits of a write are ignored and read back as 0,
+returns 0. The AXI port answers an operation on a reserved id itself,
+without sending it to the core, within 8 axi_clk edges of taking it. Unused data bits of a write are ignored and read back as 0,
 except in MEMBERS_HI, whose 64 bits are all kept. A count above MEMBERS
 is kept as written and acts as MEMBERS. A read of COPY_CREDIT returns
 the counter's value when the read reaches the lane.

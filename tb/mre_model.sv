@@ -83,7 +83,7 @@ package mre_model_pkg;
     endfunction
   endclass
 
-  // one table operation as the AXI side issues it
+  // one table operation as the AXI side sends it
   typedef struct packed {
     bit        valid;
     bit        read;

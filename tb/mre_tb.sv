@@ -878,6 +878,7 @@ module mre_tb;
   // ---------------------------------------------------------------------------
 
   int response_delay_percent = 0;
+  bit read_response_hold = 0;
   bit enable_on_accept = 0;
   bit write_channel_busy = 0;
   bit read_channel_busy = 0;
@@ -1002,7 +1003,7 @@ module mre_tb;
         break;
       end
     end
-    s_axi_rready = !axi_rng.chance(response_delay_percent);
+    s_axi_rready = !axi_rng.chance(response_delay_percent) && !read_response_hold;
     forever begin
       @(posedge axi_clk);
       if (axi_resets != resets || axi_rst_n !== 1'b1) begin
@@ -1018,7 +1019,7 @@ module mre_tb;
         return;
       end
       #(skew_ps * 1ps);
-      s_axi_rready = !axi_rng.chance(response_delay_percent);
+      s_axi_rready = !axi_rng.chance(response_delay_percent) && !read_response_hold;
     end
   endtask
 
@@ -1194,6 +1195,10 @@ module mre_tb;
   // ---------------------------------------------------------------------------
 
   int expect_slverr = 0;
+
+  // AXI edges of the last table operation
+  longint table_accept_edge = -1;
+  longint table_response_edge = -1;
 
   // A table operation whose response an AXI reset dropped completes in the
   // core, so the model applies it once the port takes requests again.
@@ -1759,6 +1764,7 @@ module mre_tb;
   bit [63:0] register_read_data;
   int register_read_response;
   bit register_read_check;
+  bit register_read_follow;
 
   task automatic reg_write(bit [15:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF, int data_delay = 0);
     int done;
@@ -1791,7 +1797,7 @@ module mre_tb;
 
   // read through TBL_READ, then check TBL_RDATA0 and TBL_RDATA1
   task automatic table_read_current(output bit [63:0] data, input int expected_response = RESP_OKAY,
-                                    input bit check_data = 1);
+                                    input bit check_data = 1, input bit follow = 1);
     int done;
     while (register_read_busy)
       core_cycles(1);
@@ -1799,6 +1805,7 @@ module mre_tb;
     register_read_table = 1;
     register_read_response = expected_response;
     register_read_check = check_data;
+    register_read_follow = follow;
     done = register_read_done;
     register_read_pending = 1;
     wait (register_read_done != done);
@@ -1820,7 +1827,7 @@ module mre_tb;
       bit [31:0] word;
       wait (register_read_pending);
       if (register_read_table)
-        table_read_body(register_read_data, register_read_response, register_read_check);
+        table_read_body(register_read_data, register_read_response, register_read_check, register_read_follow);
       else begin
         reg_read_body(register_read_address, word);
         register_read_data = 64'(word);
@@ -1851,6 +1858,10 @@ module mre_tb;
       enable_on_accept = data[0];
     end
     axi_write(address, data, strobe, response, accept_edge, response_edge, data_delay);
+    if (table_write) begin
+      table_accept_edge = accept_edge;
+      table_response_edge = response_edge;
+    end
     if (response < 0) begin
       if (table_write)
         table_op_abandon();
@@ -1945,8 +1956,10 @@ module mre_tb;
     reg_write(ADDR_TBL_WRITE, rng.next());
   endtask
 
-  // the table read as the read agent carries it out
-  task automatic table_read_body(output bit [63:0] data, input int expected_response, input bit check_data);
+  // the table read as the read agent carries it out, with TBL_RDATA0 and
+  // TBL_RDATA1 read after it when it is followed
+  task automatic table_read_body(output bit [63:0] data, input int expected_response, input bit check_data,
+                                 input bit follow);
     int response;
     longint accept_edge;
     longint response_edge;
@@ -1961,6 +1974,8 @@ module mre_tb;
     table_op_begin(op);
     known = table_expectation(op, expected) && check_data;
     axi_read(ADDR_TBL_READ, low_word, response, accept_edge, response_edge);
+    table_accept_edge = accept_edge;
+    table_response_edge = response_edge;
     if (response < 0) begin
       table_op_abandon();
       return;
@@ -1982,6 +1997,9 @@ module mre_tb;
     reg_value[REG_RDATA0] = known ? expected[31:0] : low_word;
     reg_value[REG_RDATA1] = expected[63:32];
     rdata_known = known;
+    data = {expected[63:32], low_word};
+    if (!follow)
+      return;
     reg_read_body(ADDR_TBL_RDATA0, word);
     data[31:0] = word;
     reg_read_body(ADDR_TBL_RDATA1, word);
@@ -2568,6 +2586,61 @@ module mre_tb;
     join
   endtask
 
+  // A table read cut by one core reset keeps its SLVERR response waiting
+  // for the master while a second core reset cuts a table write.
+  task automatic read_error_held();
+    bit [63:0] data;
+    bit [63:0] same;
+    int response;
+    longint accept_edge;
+    longint response_edge;
+    progress("SLVERR read response held through a second core reset");
+    workload_groups = '{90, 91};
+    traffic_on = 1;
+    core_cycles(40);
+    set_table_address(1, 2, 95);
+    read_response_hold = 1;
+    fork
+      table_read_current(data, RESP_SLVERR);
+      begin
+        wait_read_accept(read_accepts);
+        core_cycles(2);
+        // a table read alone outstanding in the core
+        if (reads_open != 1 || s_axi_rvalid !== 1'b0 || writes_open != 0 || !op_in_progress || !op_pending.read)
+          fail("bench: no table read alone outstanding at the first core reset");
+        core_reset_pulse(1, 8);
+        core_cycles(RESET_REACH);
+        set_enable(1);
+        core_cycles(40);
+        if (s_axi_rvalid !== 1'b1 || s_axi_rresp !== 2'(RESP_SLVERR))
+          fail("the table read outstanding at the core reset has no SLVERR response waiting");
+        // the entry's own value, written while the read response waits
+        same = tables.bitmap[3][95];
+        set_table_address(1, 3, 95);
+        reg_write(ADDR_TBL_WDATA0, same[31:0]);
+        reg_write(ADDR_TBL_WDATA1, same[63:32]);
+        fork
+          axi_write(ADDR_TBL_WRITE, 0, 4'hF, response, accept_edge, response_edge);
+          begin
+            wait_write_accept(write_accepts);
+            core_cycles(2);
+            core_reset_pulse(4, 8);
+          end
+        join
+        if (response != RESP_SLVERR)
+          fail($sformatf("the table write outstanding at the second core reset was answered %0d", response));
+        read_response_hold = 0;
+      end
+    join
+    core_cycles(RESET_REACH);
+    set_enable(1);
+    core_cycles(40);
+    stop_traffic();
+    wait_idle();
+    check_counters();
+    table_check(1, 3, 95);
+  endtask
+
   task automatic test_reset();
     int lags [$];
     bit [31:0] data;
@@ -2617,6 +2690,7 @@ module mre_tb;
       wait_idle();
       check_counters();
     end
+    read_error_held();
 
     // core reset with a table write outstanding
     workload_groups = '{90, 91};
@@ -2736,12 +2810,13 @@ module mre_tb;
     longint accept_edge;
     longint response_edge;
     longint read_edge;
-    watchdog_edges = 80000;
+    watchdog_edges = 200000;
     plan_common_lags();
     lags = '{LAG_SPREAD + 2};
     plan_random_group(20, lags, 2);
     lags = '{LAG_SPREAD + 2, LAG_SPREAD + 5, LAG_SPREAD + 8, LAG_SPREAD + 11};
     plan_random_group(21, lags, 1);
+    plan_sweep_groups();
     plan_port_up(10);
     power_up();
 
@@ -2901,6 +2976,10 @@ module mre_tb;
     wait_idle();
     check_counters();
 
+    // every member count in every lane
+    count_sweep();
+    workload_groups = '{20, 21};
+
     // ingress ready falls once ENABLE is cleared
     traffic_on = 1;
     core_cycles(50);
@@ -2932,6 +3011,7 @@ module mre_tb;
     traffic_on = 1;
     core_cycles(40);
     status_while_busy();
+    reserved_in_traffic();
     stop_traffic();
     wait_idle();
 
@@ -2967,6 +3047,88 @@ module mre_tb;
 
     // credit load while credits come back
     credit_load_meeting();
+  endtask
+
+  // LAGs of the two upper row groups and three more, four to a group
+  localparam int SWEEP_GROUP = 22;
+  localparam int SWEEP_LAGS [16] = '{104, 105, 106, 107, 108, 109, 110, 111,
+                                     96, 97, 98, 99, 94, 81, 43, 103};
+
+  function automatic void plan_sweep_groups();
+    bit [7:0] members [MEMBERS];
+    int lags [$];
+    foreach (SWEEP_LAGS[i]) begin
+      draw_members(4'b1111, members);
+      plan_lag(SWEEP_LAGS[i], rng.range(2, MEMBERS), members);
+    end
+    for (int g = 0; g < 4; g++) begin
+      lags.delete();
+      for (int s = 0; s < SLOTS; s++)
+        lags.push_back(SWEEP_LAGS[SLOTS * g + s]);
+      plan_random_group(SWEEP_GROUP + g, lags, 1);
+    end
+  endfunction
+
+  // sweep value of a member count; the second pass inverts every bit
+  function automatic int sweep_count(int lag, int pass);
+    int value = (lag * 13 + 7) % 32;
+    return pass == 0 ? value : 31 - value;
+  endfunction
+
+  // Each count gets a value of its own, then other writes and traffic
+  // through the counts, then every count is read back from each lane.
+  task automatic count_sweep();
+    for (int pass = 0; pass < 2; pass++) begin
+      bit [63:0] unused = rng.word64() & ~64'h1F;
+      progress($sformatf("member count sweep, pass %0d", pass));
+      for (int i = 0; i < LAGS; i++)
+        table_write(4, rng.below(LANES), i, unused | 64'(sweep_count(i, pass)));
+      // other table writes, every low index pattern
+      for (int i = 0; i < 8; i++)
+        table_write(3, rng.below(LANES), SWEEP_LAGS[i], tables.members_hi[0][SWEEP_LAGS[i]]);
+      // traffic through the swept counts
+      workload_groups = '{SWEEP_GROUP, SWEEP_GROUP + 1, SWEEP_GROUP + 2, SWEEP_GROUP + 3, 20, 21};
+      traffic_on = 1;
+      core_cycles(200);
+      stop_traffic();
+      wait_idle();
+      for (int l = 0; l < LANES; l++)
+        for (int i = 0; i < LAGS; i++)
+          table_check(4, l, i);
+    end
+  endtask
+
+  // AXI edges from taking a reserved table operation to its response
+  localparam int RESERVED_EDGES = 8;
+
+  task automatic reserved_time(string kind, int table_id);
+    longint took = table_response_edge - table_accept_edge;
+    progress($sformatf("reserved %s took %0d", kind, took));
+    if (took > RESERVED_EDGES)
+      fail($sformatf("%s of reserved table %0d answered %0d AXI edges after it was taken, above %0d",
+                     kind, table_id, took, RESERVED_EDGES));
+  endtask
+
+  // The top answers reserved ids itself, so they pass the lanes' backlog.
+  // A lane read taken straight after a reserved read returns its own data.
+  task automatic reserved_in_traffic();
+    bit [63:0] data;
+    for (int t = 6; t <= 7; t++) begin
+      int lane = t == 6 ? 2 : 1;
+      table_write(t, lane, 3, rng.word64());
+      reserved_time("write", t);
+      set_table_address(t, lane, 3);
+      fork
+        table_read_current(data, RESP_OKAY, 1, 0);
+        begin
+          wait_read_accept(read_accepts);
+          set_table_address(2, lane, LAG_SPREAD + 2);
+        end
+      join
+      reserved_time("read", t);
+      table_check(2, lane, LAG_SPREAD + 2);
+      table_check(3, lane, LAG_SPREAD + 5);
+    end
   endtask
 
   // descriptors that met the write saw the old entry before the new one in
