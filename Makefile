@@ -11,7 +11,7 @@ include tools/sim.mk
 include tools/equiv.mk
 include scripts/checks.mk
 
-.PHONY: help ci ci-layout ci-checks function mutants early check-floorplan-cases check-global-place-cases docs
+.PHONY: help ci ci-layout ci-checks function early check-floorplan-cases check-global-place-cases docs
 
 help:
 	@echo "make ci                 the checks that run on every landing"
@@ -21,15 +21,12 @@ help:
 	@echo "make early              early sign-off of every level"
 	@echo "make check-floorplan-LEVEL  floorplan and scan targets of a placed level"
 
-# lock, design and bench at every level
+# lock, design and bench at every level; coverage and mutants over every module, through the top
 function:
-	for level in $(LEVELS); do \
+	for level in mre_lane mre_head; do \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.function || exit 1; \
 	done
-
-# mutants over every module, through the top's bench
-mutants:
-	$(SIGNOFF) run signoff/mre_top.toml --only mutants --out build/signoff/mre_top.mutants
+	$(SIGNOFF) run signoff/mre_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/mre_top.function
 
 # constraints and taps before routing: the placed lane, the netlists of head and top
 early: place-mre_lane views-mre_lane synth-mre_head synth-mre_top
@@ -55,7 +52,7 @@ ci-layout: check-global-place-mre_lane check-global-place-cases place-mre_lane e
 ci-checks: check-floorplan-cases check-latency check-latency-case check-xprop check-xprop-case check-vt-cases \
     check-scan-mre_lane check-scan-cases-mre_lane
 
-ci: function mutants ci-layout ci-checks
+ci: function ci-layout ci-checks
 
 docs:
 	mkdir -p build/docs
