@@ -114,8 +114,10 @@ those have run.
        south edge holds the ingress port buffers.
      - Floorplan check in CI (the strips and their rows) and the sign-off
        electrical check at mre_top with an empty port_buffers item. The
-       floorplan check passed on the placed top (run 003); the electrical
-       check needs the routed top and has not run. Open.
+       floorplan check passed on the placed top (run 003), and the
+       electrical check on the routed top found 0 ports without a buffer
+       (run 005). Closed; the same check's slew items still fail on the
+       scan_en and test_mode nets, which the run record lists.
    * - DR8
      - The head at 84 x 84 um came to 55 to 56% with its tap cells,
        against 54%, and four upright 256x34 SRAMs in one row pressed each
@@ -126,9 +128,10 @@ those have run.
        mirrored pairs whose pin edges face a 6 um channel that runs south
        to the arbiter.
      - Floorplan check in CI (utilization, macro orientation, pin edges
-       facing a channel) passed on the placed head (run 003);
-       global-route congestion at the SRAM pin edges and utilization
-       from the sign-off run at mre_head have not run yet. Open.
+       facing a channel) passed on the placed head (run 003); the head
+       routed with no detailed-route violation, but global route left
+       271 tracks of overflow, which is not yet traced to the SRAM pin
+       edges (run 005). Open.
    * - DR9
      - The reset synchronizer clears asynchronously, so the start of a
        reset reached synchronous logic unsynchronized and could be seen

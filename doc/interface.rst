@@ -271,9 +271,13 @@ Order
 Each lane sends the copies of its own ports (port[7:6] equal to the lane
 number). Within one descriptor a lane sends its bitmap copies in
 ascending port order, then its LAG copies in slot order. A lane sends the
-copies of descriptors in the order in which the head granted them. The
-head grants ingress links round-robin, and the order between links is
-not otherwise defined.
+copies of descriptors in the order in which the head granted them.
+
+The head grants one descriptor per cycle among the ingress links whose
+FIFO holds one. The search starts at the link after the last link granted
+and goes up modulo 4, and after a core reset the first search starts at
+link 0. A pending table operation is granted before any descriptor, and
+no descriptor is granted while one is pending.
 
 Throughput
 ~~~~~~~~~~
