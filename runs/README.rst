@@ -97,8 +97,42 @@ setup uncertainty, with ideal clocks before the clock tree.
      - n/a
      - n/a
      - `004 bench and mutants`_
+   * - 005
+     - 04788d9
+     - mre_lane
+     - routed, GDS, signed off
+     - +8.3 (sign-off +5.5)
+     - 0
+     - +2.0 FF (sign-off +4.0)
+     - 0
+     - 0
+     - 3,284 (51.0%)
+     - `005 routed levels`_
+   * - 005
+     - 04788d9
+     - mre_head
+     - routed, GDS
+     - +4.8
+     - 0
+     - +8.9 FF
+     - 271
+     - 0
+     - 1,071 (57.7%)
+     - `005 routed levels`_
+   * - 005
+     - 04788d9
+     - mre_top
+     - routed, GDS
+     - -2.3 (sign-off -7.1)
+     - -2.9
+     - +2.6 FF
+     - 232
+     - 0
+     - 2,101 (62.2% with partitions)
+     - `005 routed levels`_
 
 .. _001 first placement: 001_first_placement.rst
 .. _002 top scan ports: 002_top_scan_ports.rst
 .. _003 every level placed: 003_every_level_placed.rst
 .. _004 bench and mutants: 004_bench_and_mutants.rst
+.. _005 routed levels: 005_routed_levels.rst

@@ -1,4 +1,28 @@
 name,figure,value
+mre_head,bench_copy_rate_dr2_four_pct,100
+mre_head,bench_copy_rate_dr2_two_pct,100
+mre_head,bench_copy_rate_pct,100
+mre_head,bench_copy_rate_random_pct,100
+mre_head,bench_cycles,13201
+mre_head,bench_first_copy_cycles,12
+mre_head,bench_intake_rate_dr2_four_pct,100
+mre_head,bench_intake_rate_dr2_two_pct,100
+mre_head,bench_intake_rate_dr3_pct,100
+mre_head,bench_intake_rate_pct,100
+mre_head,bench_workload_from_ns,9608
+mre_head,bench_workload_to_ns,12533
+mre_head,cell_area_um2,1070.87
+mre_head,core_area_um2,4482.48
+mre_head,die_area_um2,4928.04
+mre_head,excepted_endpoints,0
+mre_head,exceptions,2
+mre_head,hold_slack_ns,0.009095
+mre_head,period_ns,0.975
+mre_head,power_mw,25.1198
+mre_head,setup_slack_ns,0.00472
+mre_head,synth_cells,3573
+mre_head,timed_endpoints,8176
+mre_head,wire_length_um,60729.5
 mre_lane,bench_copy_rate_dr2_four_pct,100
 mre_lane,bench_copy_rate_dr2_two_pct,100
 mre_lane,bench_copy_rate_pct,100
