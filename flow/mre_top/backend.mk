@@ -21,3 +21,7 @@ export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/mre_lane/final.gds $(PROJECT_ROOT)
 # seven minutes at the top, and repair timing in the level's own hook instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_repair.tcl
+
+# Buffer trees of scan_en and test_mode on the global routes, with every other net held, ahead of
+# that repair: case analysis holds both ports, so the repair alone leaves them untreed.
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/test_trees.tcl
