@@ -16,6 +16,10 @@ module mre_tb;
   // edges of quiet after which every counter has settled
   localparam int SETTLE_EDGES = 40;
 
+  // group of the grant order phases, and the LAG list address of the bank check
+  localparam int ORDER_GROUP = 66;
+  localparam int BANK_INDEX = 200;
+
   // run settings
   string test_name = "workload";
   int seed = 1;
@@ -282,6 +286,16 @@ module mre_tb;
   int rare_groups [$];
   int link_pattern [LINKS][$];
   int link_position [LINKS];
+
+  // grant order seen in one lane: each new descriptor's link must be the
+  // next offering link after the previous one
+  bit order_on = 0;
+  int order_lane = 0;
+  bit [LINKS-1:0] order_links = '1;
+  int order_first = -1;
+  int order_seen = 0;
+  int order_link = 0;
+  bit [29:0] order_handle = '0;
 
   function automatic bit [29:0] new_handle();
     bit [29:0] handle;
@@ -563,6 +577,7 @@ module mre_tb;
     measure(edge_now);
     sample_ingress(edge_now);
     sample_copies(edge_now);
+    sample_order(edge_now);
     sample_credits(edge_now);
     make_predictions(edge_now);
     if (axi_rising && checking)
@@ -749,6 +764,37 @@ module mre_tb;
       board.copy(l, cpy_data[l], edge_now);
       note_latency(l, cpy_data[l], edge_now);
     end
+  endtask
+
+  // grant order, from the link field of each new descriptor in one lane
+  task automatic sample_order(longint edge_now);
+    bit [29:0] handle;
+    int link;
+    int expected;
+    if (!order_on || !checking || cpy_valid[order_lane] !== 1'b1)
+      return;
+    handle = cpy_data[order_lane][39:10];
+    if (order_seen > 0 && handle == order_handle)
+      return;
+    link = int'(cpy_data[order_lane][1:0]);
+    if (order_seen == 0 && order_first >= 0 && link != order_first) begin
+      fail($sformatf("lane %0d: first descriptor granted came from link %0d, expected link %0d",
+                     order_lane, link, order_first));
+      order_on = 0;
+    end
+    if (order_seen > 0) begin
+      expected = (order_link + 1) % LINKS;
+      while (!order_links[expected])
+        expected = (expected + 1) % LINKS;
+      if (link != expected) begin
+        fail($sformatf("lane %0d: descriptor from link %0d followed one from link %0d, expected link %0d (grant order)",
+                       order_lane, link, order_link, expected));
+        order_on = 0;
+      end
+    end
+    order_handle = handle;
+    order_link = link;
+    order_seen++;
   endtask
 
   task automatic sample_credits(longint edge_now);
@@ -2290,6 +2336,7 @@ module mre_tb;
     single_lane_group(61, 1, 2);
     for (int l = 0; l < LANES; l++)
       single_lane_group(62 + l, l, 4);
+    single_lane_group(ORDER_GROUP, 0, 1);
     plan_port_up(0);
     start_with(48);
 
@@ -2323,6 +2370,68 @@ module mre_tb;
     for (int i = 0; i < LINKS; i++)
       link_pattern[i].delete();
     wait_idle();
+
+    // grant order and LAG list banks
+    traffic_mode = TRAFFIC_QUEUE;
+    lag_list_banks();
+    test_grant_order();
+  endtask
+
+  // Every link offers a descriptor in every cycle, all of one group with a
+  // copy in the order lane, so that lane shows the grant order.
+  task automatic order_phase(string name, bit [LINKS-1:0] links, int first, int count);
+    order_links = links;
+    order_first = first;
+    order_seen = 0;
+    order_on = 1;
+    for (int i = 0; i < LINKS; i++)
+      if (links[i])
+        for (int n = 0; n < count; n++)
+          // ingress port in lane 3, so that the copy in the order lane stays
+          ingress_queue[i].push_back(make_descriptor(i, ORDER_GROUP, 192 + rng.below(64), 0, 0, rng.next()));
+    if (first >= 0 && !ctrl_enable)
+      set_enable(1);
+    while (offers_pending() || !board.idle())
+      core_cycles(1);
+    wait_idle();
+    progress($sformatf("grant order %s: %0d descriptors in lane %0d", name, order_seen, order_lane));
+    if (order_on && order_seen != count * $countones(links))
+      fail($sformatf("grant order %s: lane %0d saw %0d descriptors, sent %0d",
+                     name, order_lane, order_seen, count * $countones(links)));
+    order_on = 0;
+  endtask
+
+  task automatic test_grant_order();
+    mre_descriptor d;
+    order_lane = 0;
+    order_phase("all four links", 4'b1111, -1, 48);
+    order_phase("links 1 and 3", 4'b1010, -1, 32);
+    // every set of offering links, each starting after the last grant
+    for (int mask = 1; mask < 16; mask++) begin
+      int first = (order_link + 1) % LINKS;
+      while (!mask[first])
+        first = (first + 1) % LINKS;
+      order_phase($sformatf("links %b", 4'(mask)), 4'(mask), first, 8);
+    end
+    // last grant on link 1, then the core reset must restart the search at 0
+    d = make_descriptor(1, ORDER_GROUP, 192, 0, 0, rng.next());
+    send_alone(d, 4);
+    core_reset_pulse(0, 8);
+    core_cycles(RESET_REACH);
+    order_phase("after a core reset", 4'b1111, 0, 32);
+  endtask
+
+  // A table write reaches no LAG list bank but the one its index names,
+  // and only a LAG_LIST write reaches one.
+  task automatic lag_list_banks();
+    bit [63:0] data;
+    for (int b = 0; b < 4; b++)
+      table_write(0, 0, b * 256 + BANK_INDEX, 64'({2'(b), 32'(rng.next()) & 32'h7f7f7f7f}));
+    for (int b = 0; b < 4; b++)
+      table_check(0, 0, b * 256 + BANK_INDEX);
+    table_write(1, 2, BANK_INDEX, {rng.next(), rng.next()});
+    for (int b = 0; b < 4; b++)
+      table_check(0, 0, b * 256 + BANK_INDEX);
   endtask
 
   task automatic test_dr3();
