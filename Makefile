@@ -11,10 +11,11 @@ include tools/sim.mk
 include tools/equiv.mk
 include scripts/checks.mk
 
-.PHONY: help ci ci-layout ci-checks function early check-floorplan-cases check-global-place-cases docs
+.PHONY: help ci ci-layout ci-checks function early signoff check-floorplan-cases check-global-place-cases docs
 
 help:
 	@echo "make ci                 the checks that run on every landing"
+	@echo "make signoff            every level to GDS, signed off whole, and the own checks"
 	@echo "make sim-verilator-all  every testbench run on the RTL"
 	@echo "make place-LEVEL        synthesis and layout of a level through placement"
 	@echo "make report-LEVEL       placed timing, cell counts and flavour shares"
@@ -53,6 +54,17 @@ ci-checks: check-floorplan-cases check-latency check-latency-case check-xprop ch
     check-scan-mre_lane check-scan-cases-mre_lane
 
 ci: function ci-layout ci-checks
+
+# every level from the sources to GDS, each signed off whole in turn, then the own checks
+signoff:
+	$(MAKE) final-mre_lane views-mre_lane final-mre_head views-mre_head final-mre_top
+	$(MAKE) place-mre_lane place-mre_head place-mre_top report-mre_lane report-mre_head report-mre_top
+	status=0; \
+	for level in mre_lane mre_head mre_top; do \
+	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) check-own check-own-cases || status=1; \
+	exit $$status
 
 docs:
 	mkdir -p build/docs
