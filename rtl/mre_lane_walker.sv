@@ -105,11 +105,17 @@ module mre_lane_walker
   end
 
 `ifndef SYNTHESIS
-  // Check only after a reset has acted, since gate-level runs start from any state.
+  // Check only after the reset has been held for 8 cycles: gate-level runs start from any
+  // state, and a random reset pipeline can pulse a partition's reset before the real one.
   bit checks_on = 1'b0;
+  int unsigned reset_cycles = 0;
 
   always @(posedge clk) begin
-    if (rst_n === 1'b0) begin
+    if (rst_n !== 1'b0) begin
+      reset_cycles <= 0;
+    end else if (reset_cycles < 8) begin
+      reset_cycles <= reset_cycles + 1;
+    end else begin
       checks_on <= 1'b1;
     end
   end

@@ -61,3 +61,9 @@ scheme = "other"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the reset pins drive the synchronous resets directly during test"
+
+# byte addresses of 32-bit registers
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is 32 bits wide, so the AXI address bits 1:0 are ignored, as the interface page states"
