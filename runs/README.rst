@@ -130,9 +130,21 @@ setup uncertainty, with ideal clocks before the clock tree.
      - 0
      - 2,101 (62.2% with partitions)
      - `005 routed levels`_
+   * - 006
+     - 04788d9
+     - mre_top
+     - whole sign-off
+     - -7.1
+     - -7.1
+     - +0.007
+     - 232
+     - 0
+     - 2,101 (62.2% with partitions)
+     - `006 top sign-off`_
 
 .. _001 first placement: 001_first_placement.rst
 .. _002 top scan ports: 002_top_scan_ports.rst
 .. _003 every level placed: 003_every_level_placed.rst
 .. _004 bench and mutants: 004_bench_and_mutants.rst
 .. _005 routed levels: 005_routed_levels.rst
+.. _006 top sign-off: 006_top_signoff.rst
