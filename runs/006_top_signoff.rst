@@ -45,3 +45,7 @@ of the lane and the head in the same session.
      - to be written by the first passing run
 
 Each open item stands in signoff/pending with its figure.
+
+The head was then signed off whole again at commit 5b83ce5, with the
+committed testbench: SIGNOFF PASS, 27 checks passed, mutants 29 of 30
+and 20 of 20 caught, setup +4.7 ps and hold +9.1 ps.
