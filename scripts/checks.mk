@@ -26,7 +26,7 @@ $(CHECK_SCAN_CASES): check-scan-cases-%:
 	SCAN_SIM='$(CHECK_SCAN_SIM)' bash scripts/check_scan_cases.sh $*
 
 # four-state reset of the top, RTL then synthesized netlists
-check-xprop:
+check-xprop: build/synth/mre_lane.v build/synth/mre_head.v build/synth/mre_top.v
 	@status=0; \
 	XPROP_SIM='$(CHECK_XPROP_SIM)' bash scripts/check_xprop.sh rtl || status=1; \
 	XPROP_GATE_SIM='$(CHECK_XPROP_GATE_SIM)' bash scripts/check_xprop.sh gates || status=1; \
