@@ -22,10 +22,10 @@ help:
 	@echo "make early              early sign-off of every level"
 	@echo "make check-floorplan-LEVEL  floorplan and scan targets of a placed level"
 
-# lock, design and bench at every level; coverage and mutants over every module, through the top
+# lock, design, bench and coverage at every level; mutants over every module, through the top
 function:
 	for level in mre_lane mre_head; do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.function || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage --out build/signoff/$$level.function || exit 1; \
 	done
 	$(SIGNOFF) run signoff/mre_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/mre_top.function
 
