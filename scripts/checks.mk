@@ -9,10 +9,10 @@ CHECK_SCAN_CASES = $(addprefix check-scan-cases-,$(CHECK_LEVELS))
 .PHONY: check-own check-own-cases check-scan check-scan-cases check-xprop check-xprop-case \
         check-vt check-vt-cases check-latency check-latency-case $(CHECK_SCAN_LEVELS) $(CHECK_SCAN_CASES)
 
-check-own: check-scan check-xprop check-vt check-latency
+check-own: check-scan check-xprop check-vt check-latency check-ir-split check-flat
 
 # each bad input must be rejected
-check-own-cases: check-scan-cases check-xprop-case check-vt-cases check-latency-case
+check-own-cases: check-scan-cases check-xprop-case check-vt-cases check-latency-case check-ir-split-case check-flat-case
 
 # scan shift through every chain of a placed level
 check-scan: $(CHECK_SCAN_LEVELS)
@@ -48,3 +48,27 @@ check-latency:
 
 check-latency-case:
 	LATENCY_SIM='$(CHECK_LATENCY_SIM)' bash scripts/check_latency.sh expect-fail tests/cases/latency/bound7.args
+
+# IR drop of the top at each partition plus the partition's own
+.PHONY: check-ir-split check-ir-split-case
+
+check-ir-split:
+	python3 scripts/check_ir_split.py
+
+check-ir-split-case:
+	bash tests/cases/ir_split/run_cases.sh
+
+# flat timing of every level's routed netlist and extraction, at SS and FF
+.PHONY: check-flat check-flat-case
+FLAT_CHECK = FLAT_STA='$(CHECK_FLAT_STA)' FLOW_HOME=$(FLOW_HOME) python3 scripts/check_flat.py
+
+check-flat:
+	$(FLAT_CHECK)
+
+check-flat-case:
+	@status=0; \
+	$(FLAT_CHECK) --limits tests/cases/flat/tight_clock.limits --work build/checks/flat/tight_clock \
+	  --expect-miss insertion skew || status=1; \
+	$(FLAT_CHECK) --folders tests/cases/flat/absent_lane.folders --work build/checks/flat/absent_lane \
+	  --expect-miss "missing input" || status=1; \
+	exit $$status
