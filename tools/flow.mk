@@ -20,6 +20,11 @@ PNR_CTS_ARGS = -max_skew 30
 # the tool's own repair on extracted parasitics, a hook after detailed routing
 PNR_ROUTED_REPAIR_TCL = $(abspath tools/routed_repair.tcl)
 
+# At the top, the default three rounds left slew misses on the port-up taps under the lanes, where
+# a round that mended them was taken back for its setup cost: give it the rounds for limits and
+# near misses too.
+PNR_ROUTED_REPAIR_ARGS_mre_top = -more_rounds -all_gains
+
 # OpenROAD-flow-scripts for level $(1) on the place-and-route tool, for the make targets $(2),
 # with the settings flow/$(1)/$(3).mk (config.mk if none is named). Synthesis is done already, so
 # its two results are marked as old and never remade.
@@ -27,7 +32,7 @@ define orfs
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/$(or $(3),config).mk) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) PNR_CTS_ARGS="$(PNR_CTS_ARGS)" \
-  PNR_ROUTED_REPAIR_TCL=$(PNR_ROUTED_REPAIR_TCL) \
+  PNR_ROUTED_REPAIR_TCL=$(PNR_ROUTED_REPAIR_TCL) PNR_ROUTED_REPAIR_ARGS="$(PNR_ROUTED_REPAIR_ARGS_$(1))" \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   -o $(abspath $(call results,$(1)))/1_2_yosys.v \
   -o $(abspath $(call results,$(1)))/1_2_yosys.sdc \
