@@ -20,9 +20,10 @@ AFTER_LAYOUT_SCRIPTS = flow/common/export.tcl flow/common/views.tcl flow/common/
 BACKEND_SCRIPTS = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/grt_report.tcl \
   flow/common/fill.tcl flow/common/routing_layers.tcl
 backend_settings = flow/$(1)/backend.mk flow/common/backend.mk $(BACKEND_SCRIPTS) tools/routed_repair.tcl \
-  $(if $(filter mre_top,$(1)),flow/mre_top/balance_cts.tcl flow/mre_top/grt_repair.tcl flow/mre_top/test_trees.tcl)
+  $(if $(filter mre_top,$(1)),flow/mre_top/balance_cts.tcl flow/mre_top/grt_repair.tcl flow/mre_top/test_trees.tcl \
+    flow/mre_top/routed_slew.tcl)
 layout_scripts = $(filter-out $(AFTER_LAYOUT_SCRIPTS) $(BACKEND_SCRIPTS) flow/mre_top/balance_cts.tcl \
-  flow/mre_top/grt_repair.tcl flow/mre_top/test_trees.tcl, \
+  flow/mre_top/grt_repair.tcl flow/mre_top/test_trees.tcl flow/mre_top/routed_slew.tcl, \
   $(wildcard flow/$(1)/*.tcl) $(wildcard flow/common/*.tcl))
 
 # LEFs of a placed level: the kit's technology and cells, the SRAMs and the partitions' views

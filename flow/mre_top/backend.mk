@@ -25,3 +25,6 @@ export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_repair.tcl
 # Buffer trees of scan_en and test_mode on the global routes, with every other net held, ahead of
 # that repair: case analysis holds both ports, so the repair alone leaves them untreed.
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/test_trees.tcl
+
+# slew repair of the nets that the routed repair leaves over their limit
+export ROUTED_REPAIR_AFTER_TCL = $(LEVEL_DIR)/routed_slew.tcl
