@@ -3,6 +3,7 @@
 SYNTH_EXE ?= gatesyn
 PNR_EXE ?= /usr/local/bin/laypnr
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 # Synthesize level $(1) with black boxes $(2); the log stays in build/synth.
 define synthesize
