@@ -12,10 +12,9 @@ receives.
 Outline and layers
 ------------------
 
-The block is a 1.5:1 rectangle of about 408 x 272 um (estimate), placed in
-R0. The outline is recomputed from the first synthesis and is fixed at RTL
-freeze. Signals are routed on M2 to M7 and power on M8 and M9, so the chip
-routes nothing over the block.
+The block is a rectangle of 396.14 x 263.25 um, placed in R0. The outline
+was fixed at RTL freeze (commit 5b83ce5). Signals are routed on M2 to M7
+and power on M8 and M9, so the chip routes nothing over the block.
 
 =======  ===========================  ================================  ======
 Edge     Position                     Pins                              Layers

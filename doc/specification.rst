@@ -46,6 +46,23 @@ is 16 as planned, and 8 to 16 are accepted. It is fixed in ``mre_pkg``
 after the first synthesis, at the value that brings the total nearest
 115,000 cells. The member table stays two 128x64 SRAMs for every value.
 
+The RTL is frozen at commit 5b83ce5. From then on an RTL change needs a
+reason from a sign-off report, a review finding or a failing test. The
+levels as routed at 975 ps are given below. Utilization counts cells, tap
+cells and macros over the core, as sign-off measures it.
+
+========  ================  ==========  ============  ===========
+Level     Die (um)          Area (um2)  Cells routed  Utilization
+========  ================  ==========  ============  ===========
+mre_top   396.14 x 263.25   104,285     15,145        62.2%
+mre_head  70.20 x 70.20     4,928       5,945         57.7%
+mre_lane  84.13 x 168.48    14,175      19,081        51.0%
+========  ================  ==========  ============  ===========
+
+MEMBERS stays 16, the largest accepted value, and the block holds 97,414
+routed cells against the planned 115,000. No logic was added to reach the
+planned size.
+
 Operation
 ---------
 
