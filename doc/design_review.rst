@@ -116,8 +116,8 @@ those have run.
        electrical check at mre_top with an empty port_buffers item. The
        floorplan check passed on the placed top (run 003), and the
        electrical check on the routed top found 0 ports without a buffer
-       (run 005). Closed; the same check's slew items still fail on the
-       scan_en and test_mode nets, which the run record lists.
+       (run 005). Closed. The same check's slew items, which failed on
+       the untreed test nets in run 006, pass on the top of run 007.
    * - DR8
      - The head at 84 x 84 um came to 55 to 56% with its tap cells,
        against 54%, and four upright 256x34 SRAMs in one row pressed each
@@ -128,10 +128,13 @@ those have run.
        mirrored pairs whose pin edges face a 6 um channel that runs south
        to the arbiter.
      - Floorplan check in CI (utilization, macro orientation, pin edges
-       facing a channel) passed on the placed head (run 003); the head
-       routed with no detailed-route violation, but global route left
-       271 tracks of overflow, which is not yet traced to the SRAM pin
-       edges (run 005). Open.
+       facing a channel) passed on the placed head (run 003). The head
+       routed with no detailed-route violation and passed its whole
+       sign-off (run 005). Its 271 tracks of global-route overflow all lie
+       in the 2.3 um strip between the tops of the two inner SRAMs and
+       the north edge (y 68 to 70 um), where the broadcast and
+       table-operation pins above those SRAMs turn toward the logic, and
+       none at the SRAM pin edges or in their channels. Closed.
    * - DR9
      - The reset synchronizer clears asynchronously, so the start of a
        reset reached synchronous logic unsynchronized and could be seen
@@ -142,9 +145,10 @@ those have run.
        register is driven from the second. The AXI reset is built the
        same way.
      - reset run (passed): each reset asserted at several phases of
-       both clocks. Static timing of the reset path,
-       now an ordinary timed path, in the sign-off timing check (not run
-       yet).
+       both clocks. The reset paths are ordinary timed paths, and
+       sign-off timed them: the lane's and head's slack checks passed
+       (run 005), and the top's recovery check passed with 203 ps
+       (run 006). Closed.
    * - DR10
      - A core reset cleared the LAG member counts while the member SRAMs
        kept their tables, so every LAG copy after the reset was dropped
@@ -171,4 +175,5 @@ those have run.
      - No change. Port budgets are counted from the mean clock arrival at
        the registers, so the insertion delay is not charged to them. The
        specification states this in its port budgets.
-     - Sign-off timing at mre_top, which applies that rule (not run yet).
+     - Sign-off timing at mre_top applies that rule, and its output
+       budgets passed on the routed top (run 006).
