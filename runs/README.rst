@@ -142,9 +142,33 @@ setup uncertainty, with ideal clocks before the clock tree.
      - 2,101 (62.2% with partitions)
      - `006 top sign-off`_
 
+   * - 007
+     - 7c46920
+     - mre_lane
+     - whole sign-off, repeated
+     - +5.5
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 3,284 (51.0%)
+     - `007 top closed`_
+   * - 007
+     - 51817b7
+     - mre_top
+     - routed, GDS, whole sign-off
+     - +3.9 (flat -15.3)
+     - 0
+     - +0.9
+     - 129
+     - 0
+     - 2,117 (62.2% with partitions)
+     - `007 top closed`_
+
 .. _001 first placement: 001_first_placement.rst
 .. _002 top scan ports: 002_top_scan_ports.rst
 .. _003 every level placed: 003_every_level_placed.rst
 .. _004 bench and mutants: 004_bench_and_mutants.rst
 .. _005 routed levels: 005_routed_levels.rst
 .. _006 top sign-off: 006_top_signoff.rst
+.. _007 top closed: 007_top_closed.rst

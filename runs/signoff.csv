@@ -47,3 +47,27 @@ mre_lane,setup_slack_ns,0.005498
 mre_lane,synth_cells,14122
 mre_lane,timed_endpoints,21312
 mre_lane,wire_length_um,150511
+mre_top,bench_copy_rate_dr2_four_pct,100
+mre_top,bench_copy_rate_dr2_two_pct,100
+mre_top,bench_copy_rate_pct,100
+mre_top,bench_copy_rate_random_pct,100
+mre_top,bench_cycles,13201
+mre_top,bench_first_copy_cycles,12
+mre_top,bench_intake_rate_dr2_four_pct,100
+mre_top,bench_intake_rate_dr2_two_pct,100
+mre_top,bench_intake_rate_dr3_pct,100
+mre_top,bench_intake_rate_pct,100
+mre_top,bench_workload_from_ns,9608
+mre_top,bench_workload_to_ns,12533
+mre_top,cell_area_um2,2117.22
+mre_top,core_area_um2,102951
+mre_top,die_area_um2,104285
+mre_top,excepted_endpoints,0
+mre_top,exceptions,2
+mre_top,hold_slack_ns,0.000912
+mre_top,period_ns,0.975
+mre_top,power_mw,199.88
+mre_top,setup_slack_ns,0.003939
+mre_top,synth_cells,5517
+mre_top,timed_endpoints,13272
+mre_top,wire_length_um,502733
