@@ -32,7 +32,7 @@ PNR_ROUTED_REPAIR_ARGS_mre_top = -more_rounds -all_gains
 define orfs
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/$(or $(3),config).mk) \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) PNR_CTS_ARGS="$(PNR_CTS_ARGS)" \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS)) PNR_CTS_ARGS="$(PNR_CTS_ARGS)" \
   PNR_ROUTED_REPAIR_TCL=$(PNR_ROUTED_REPAIR_TCL) PNR_ROUTED_REPAIR_ARGS="$(PNR_ROUTED_REPAIR_ARGS_$(1))" \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   -o $(abspath $(call results,$(1)))/1_2_yosys.v \
