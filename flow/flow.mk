@@ -5,6 +5,8 @@ include tools/flow.mk
 PARTITIONS = mre_lane mre_head
 VT_FLAVOURS = RVT LVT
 FLOW_THREADS = 4
+# The top's signed-off layout was built on 8 threads, and the placer's result follows the count.
+FLOW_THREADS_mre_top = 8
 LAYOUT_DONT_USE = $(shell grep -v '^\#' flow/common/dont_use.txt)
 
 file_list = flow/$(1)/rtl.f
