@@ -14,17 +14,19 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 # clocks
+# Setup uncertainty is 3% of the period. The floor is that of the 940 ps grade, and each
+# revision's constraints set 3% of their own period
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func"]
 period_ns = 0.975
-uncertainty_ns = [0.008, 0.02925]
+uncertainty_ns = [0.008, 0.0282]
 
 [[timing.clock]]
 name = ["axi_clk"]
 modes = ["func"]
 period_ns = 1.95
-uncertainty_ns = [0.008, 0.0585]
+uncertainty_ns = [0.008, 0.0564]
 
 [[timing.clock]]
 name = ["*"]
@@ -92,3 +94,9 @@ min = 99.0
 [[goal]]
 figure = "bench_first_copy_cycles"
 max = 13
+
+# outline at RTL freeze (396.14 x 263.25 um, 1.5:1, over the partitions)
+[[goal]]
+figure = "die_area_um2"
+min = 103242
+max = 104806
