@@ -182,17 +182,46 @@ build/%/place.png: build/%/place.def flow/common/place_image.tcl
 	  || { tail -20 build/$*/image.log; exit 1; }
 	@echo "image: $@"
 
-# Routed timing at SS and FF from extracted parasitics, cells, clock tree, and the routing and
-# run-time lines of the stage logs. At the top, each corner reads the partitions' views of it.
+# Run-time copies of the kit's sequential cells, as sign-off reads them. Each clock gate's clock arc
+# loses the condition on its enable and test inputs, without which a gate held enabled passes no
+# rising edge to the timer and its registers go untimed.
+LIBERTY_COPIES = build/liberty
+SEQ_LIBS = $(foreach flavour,RVT LVT,$(foreach corner,SS TT FF, \
+  $(LIBERTY_COPIES)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
+$(LIBERTY_COPIES)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	mkdir -p $(LIBERTY_COPIES)
+	awk '/timing_type : combinational_fall;/ {gate = 1; print; next} \
+	  gate && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ {sub(/when.*/, ""); print; gate = 0; next} \
+	  {gate = 0; print}' $< > $@
+
+# Routed timing of every mode and corner that sign-off times, one session each, on sign-off's
+# parasitics, which the layout tool's own extraction does not reproduce. Cells, clock tree, and
+# the routing and run-time lines of the stage logs come with it. At the top, each corner reads
+# the partitions' views of it.
+SIGNOFF_DIR = build/signoff
+TIMING_MODES = func shift
+TIMING_CORNERS = SS TT FF
+corner_role_SS = slow
+corner_role_TT = typical
+corner_role_FF = fast
 view_libs = $(if $(filter mre_top,$(1)),$(foreach level,$(PARTITIONS),$(abspath build/$(level)/views/$(level)_$(2).lib)))
+route_timing = build/$(1)/route_timing.$(2).$(3)
+define route_session
+$(call pnr_script,flow/common/route_report.tcl,LEVEL=$(1) ROUTED_DB=$(call results,$(1))/6_final.odb \
+  SIGNOFF_MODE=$(2) TIMING_CORNER=$(3) SPEF=$(SIGNOFF_DIR)/$(1)/parasitics/$(3).spef \
+  VIEW_LIBS="$(call view_libs,$(1),$(corner_role_$(3)))" LIBERTY_COPIES=$(LIBERTY_COPIES) \
+  TIMER_TCL=$(PNR_SIGNOFF_TIMER_TCL) \
+  OUTPUT=$(call route_timing,$(1),$(2),$(3)).txt) > $(call route_timing,$(1),$(2),$(3)).log 2>&1 \
+  || { tail -20 $(call route_timing,$(1),$(2),$(3)).log; exit 1; };
+endef
 .PHONY: $(foreach level,$(LAYOUT_LEVELS),report-final-$(level) image-final-$(level))
 $(foreach level,$(LAYOUT_LEVELS),report-final-$(level)): report-final-%: build/%/route_report.txt
-build/%/route_report.txt: build/%/final.def flow/common/route_report.tcl tools/route_excerpts.sh
-	$(call pnr_script,flow/common/route_report.tcl,LEVEL=$* FINAL_DB=$(call results,$*)/6_final.odb \
-	  OUTPUT=build/$*/route_timing.txt SPEF=build/$*/final.spef SLOW_VIEW_LIBS="$(call view_libs,$*,slow)" \
-	  FAST_VIEW_LIBS="$(call view_libs,$*,fast)") > build/$*/route_report.log 2>&1 \
-	  || { tail -20 build/$*/route_report.log; exit 1; }
-	$(call route_excerpts,$*,build/$*/route_timing.txt build/$*/route_report.log,$(call results,$*)) > $@
+build/%/route_report.txt: build/%/final.def flow/common/route_report.tcl flow/common/signoff_timing.tcl \
+    tools/route_excerpts.sh $(SEQ_LIBS) $(foreach corner,$(TIMING_CORNERS),$(SIGNOFF_DIR)/%/parasitics/$(corner).spef)
+	$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(call route_session,$*,$(mode),$(corner))))
+	cat $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(call route_timing,$*,$(mode),$(corner)).txt)) \
+	  > build/$*/route_timing.txt
+	$(call route_excerpts,$*,build/$*/route_timing.txt $(call route_timing,$*,func,SS).log,$(call results,$*)) > $@
 	cat $@
 
 # a picture of the routed level, drawn by OpenROAD from the final DEF
