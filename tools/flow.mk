@@ -21,6 +21,10 @@ PNR_CTS_ARGS = -max_skew 30
 # the tool's own repair on extracted parasitics, a hook after detailed routing
 PNR_ROUTED_REPAIR_TCL = $(abspath tools/routed_repair.tcl)
 
+# the tool's own timer settings for the routed report and later ECO scripts, so that these read
+# as sign-off does
+PNR_SIGNOFF_TIMER_TCL = $(abspath tools/signoff_timer.tcl)
+
 # At the top, the default three rounds left slew misses on the port-up taps under the lanes, where
 # a round that mended them was taken back for its setup cost: give it the rounds for limits and
 # near misses too.

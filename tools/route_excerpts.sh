@@ -38,11 +38,11 @@ pick() {
   fi
 }
 
-echo "== $level: routed database, parasitics extracted (SS and FF)"
+echo "== $level: routed database, every mode and corner on sign-off's parasitics"
 cat "$report"
 
 echo
-echo "== clock tree (tree builder at SS, then the timer at each corner after routing)"
+echo "== clock tree (tree builder at SS, then the timer at SS in the functional mode after routing)"
 pick 'CTS-0901|CTS-0928' 0 "$logs/4_1_cts.log"
 pick '^cts: ' 0 "$logs/4_1_cts.log"
 awk '/^route_report: clock (latency|skew) at/ {show = 1} /^(Startpoint|Endpoint|route_report: .* written)/ {show = 0}
