@@ -12,7 +12,8 @@ CHECK_SCAN_CASES = $(addprefix check-scan-cases-,$(CHECK_LEVELS))
 check-own: check-scan check-xprop check-vt check-latency check-ir-split check-flat
 
 # each bad input must be rejected
-check-own-cases: check-scan-cases check-xprop-case check-vt-cases check-latency-case check-ir-split-case check-flat-case
+check-own-cases: check-scan-cases check-xprop-case check-vt-cases check-latency-case check-ir-split-case check-flat-case \
+  check-flow-signoff-case
 
 # scan shift through every chain of a placed level
 check-scan: $(CHECK_SCAN_LEVELS)
@@ -72,3 +73,14 @@ check-flat-case:
 	$(FLAT_CHECK) --folders tests/cases/flat/absent_lane.folders --work build/checks/flat/absent_lane \
 	  --expect-miss "missing input" || status=1; \
 	exit $$status
+
+# The flow's routed setup and hold WNS of every level, mode and corner against sign-off's, within
+# 3 ps. It reads the reports of report-final-LEVEL and of the whole sign-off runs, and starts
+# neither, so run those first.
+.PHONY: check-flow-signoff check-flow-signoff-case
+
+check-flow-signoff:
+	python3 scripts/check_flow_signoff.py --tolerance 3 --output build/checks/flow_signoff.txt
+
+check-flow-signoff-case:
+	bash tests/cases/flow_vs_signoff/run_cases.sh

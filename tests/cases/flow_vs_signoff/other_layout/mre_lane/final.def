@@ -1,0 +1,4 @@
+VERSION 5.8 ;
+DESIGN mre_lane ;
+UNITS DISTANCE MICRONS 2000 ;
+END DESIGN
