@@ -84,3 +84,11 @@ check-flow-signoff:
 
 check-flow-signoff-case:
 	bash tests/cases/flow_vs_signoff/run_cases.sh
+
+# flat timing against the top's sign-off view timing, per class of partition pins
+.PHONY: report-boundary
+BOUNDARY_SOURCE ?= the current sign-off runs
+report-boundary:
+	BOUNDARY_FLAT_STA='$(CHECK_FLAT_STA)' BOUNDARY_VIEW_STA='openroad -no_splash -no_init -threads 4 -exit' \
+	  FLOW_HOME=$(FLOW_HOME) python3 scripts/boundary_table.py --output build/checks/boundary/table.rst \
+	  --source "$(BOUNDARY_SOURCE)"
