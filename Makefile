@@ -10,6 +10,7 @@ include flow/flow.mk
 include tools/sim.mk
 include tools/equiv.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 .PHONY: help ci ci-layout ci-checks function early signoff check-floorplan-cases check-global-place-cases docs
 
