@@ -1,5 +1,7 @@
 # Timing ECO rounds for the 940 ps grade
 
+include tools/eco.mk
+
 # Each round starts from the routed database of the round before it, the first from the frozen
 # 975 ps database (base), and writes a flow variant of its own beside base, so that base stays as
 # the flow built it. ECO_HOME=build/eco_trial runs the rounds on a copy.
@@ -20,10 +22,50 @@ eco_previous = $(shell echo $$(($(1) - 1)))
 # before's own run after that
 eco_parasitics = $(if $(filter 1,$(2)),build/signoff/$(1)/parasitics,$(call eco_signoff,$(1),$(call eco_previous,$(2)))/parasitics)
 
+# The head's path from ing0_valid misses only at the top (-12.7 ps at 940 ps), through the head's
+# view: its own slack must gain that and a margin.
+ECO_FOCUS_mre_head = ing0_valid 16
+
+# Routing layers as the level's backend.mk sets them. The filler cells take every flavour,
+# because the filler placement fills next to each flavour with its own.
+eco_max_layer = $(if $(filter mre_top,$(1)),M7,M5)
+ECO_FILL_CELLS = $(foreach flavour,R L SL,FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))
+
 # At the top, the partitions' views and GDS of their last rounds; round 0 is the flow's own
 eco_round_of = $(ECO_$(if $(filter mre_lane,$(1)),LANE,HEAD)_ROUND)
 eco_view_file = $(abspath $(if $(filter 0,$(3)),build/$(1)/views,$(call eco_results,$(1),$(3))/views)/$(1)_$(2).lib)
 eco_view_libs = $(foreach level,$(ECO_PARTITIONS),$(call eco_view_file,$(level),$(1),$(call eco_round_of,$(level))))
+eco_partition_gds = $(foreach level,$(ECO_PARTITIONS),$(abspath $(call eco_results,$(level),$(call eco_round_of,$(level)))/6_final.gds))
+
+# Round $(2) of level $(1): edits, route, fill, database, DEF and netlist, then the GDS by the
+# flow's own merge of that variant. The first round of a level counts the frozen cells, and later
+# rounds are given that count.
+define eco_round
+mkdir -p $(call eco_results,$(1),$(2)) $(ECO_HOME)/$(1)/logs/asap7/$(1)/$(call eco_variant,$(2))
+$(call pnr_script,eco/round.tcl,ECO_LEVEL=$(1) ECO_START_DB=$(call eco_results,$(1),$(call eco_previous,$(2)))/6_final.odb \
+  ECO_OUTPUT=$(call eco_results,$(1),$(2)) CORE_PERIOD=$(ECO_PERIOD) \
+  ECO_SS_SPEF=$(call eco_parasitics,$(1),$(2))/SS.spef ECO_FF_SPEF=$(call eco_parasitics,$(1),$(2))/FF.spef \
+  ECO_MIN_LAYER=M2 ECO_MIN_CLOCK_LAYER=M4 ECO_MAX_LAYER=$(call eco_max_layer,$(1)) ECO_LAYER_ADJUSTMENT=0.15 \
+  ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_FOCUS="$(ECO_FOCUS_$(1))" \
+  ECO_SETUP_REPAIR_ARGS="$(PNR_ECO_SETUP_REPAIR_ARGS)" ECO_HOLD_REPAIR_ARGS="$(PNR_ECO_HOLD_REPAIR_ARGS)" \
+  LIBERTY_COPIES=$(LIBERTY_COPIES) TIMER_TCL=$(PNR_SIGNOFF_TIMER_TCL) \
+  ECO_FROZEN_CELLS=$(if $(filter 1,$(2)),,$$(awk '/^frozen_cells/ {print $$2}' $(call eco_results,$(1),1)/round.txt)) \
+  $(if $(filter mre_top,$(1)),ECO_SLOW_VIEW_LIBS="$(call eco_view_libs,slow)" ECO_FAST_VIEW_LIBS="$(call eco_view_libs,fast)")) \
+  > $(call eco_results,$(1),$(2))/round.log 2>&1 || { tail -20 $(call eco_results,$(1),$(2))/round.log; exit 1; }
+$(call orfs,$(1),do-gds WORK_HOME=$(abspath $(ECO_HOME)/$(1)) FLOW_VARIANT=$(call eco_variant,$(2)) \
+  ASAP7_USE_VT="RVT LVT SLVT" $(if $(filter mre_top,$(1)),ADDITIONAL_GDS="$(call eco_partition_gds)"),backend) \
+  > $(call eco_results,$(1),$(2))/gds.log 2>&1 || { tail -20 $(call eco_results,$(1),$(2))/gds.log; exit 1; }
+cat $(call eco_results,$(1),$(2))/round.txt
+endef
+
+# Slow, typical and fast views of a partition's round, one corner a session
+define eco_views
+$(foreach corner,fast typical slow,$(call pnr_script,eco/views.tcl,ECO_LEVEL=$(1) ECO_VIEW_CORNER=$(corner) \
+  CORE_PERIOD=$(ECO_PERIOD) ECO_DB=$(call eco_results,$(1),$(2))/6_final.odb \
+  ECO_VIEWS=$(call eco_results,$(1),$(2))/views) > $(call eco_results,$(1),$(2))/views_$(corner).log 2>&1 \
+  || { tail -20 $(call eco_results,$(1),$(2))/views_$(corner).log; exit 1; }
+)
+endef
 
 # Timing of a level's database at 940 ps, SS then FF, one corner a session
 ECO_MEASURE_ROUND ?= 0
@@ -42,9 +84,30 @@ eco_next = $(shell echo $$(($(1) + 1)))
 eco_view_libs_measured = $(foreach level,$(ECO_PARTITIONS),$(call eco_view_file,$(level),$(if $(filter SS,$(1)),slow,fast),$(if \
   $(filter 0,$(ECO_MEASURE_ROUND)),0,$(call eco_round_of,$(level)))))
 
-.PHONY: $(foreach level,$(ECO_LEVELS),eco-measure-$(level))
+.PHONY: eco $(foreach level,$(ECO_LEVELS),eco-measure-$(level) eco-$(level))
 
 # measure a level's database at 940 ps: the frozen one, or round N with ECO_MEASURE_ROUND=N
 $(foreach level,$(ECO_LEVELS),eco-measure-$(level)): eco-measure-%: $(SEQ_LIBS)
 	$(call eco_measure,$*,$(ECO_MEASURE_ROUND))
 
+# Rounds of one level, as targets eco-round-LEVEL-N, each judged by sign-off's frozen and timing
+# checks before the next round reads its parasitics
+define eco_level_rules
+.PHONY: eco-round-$(1)-$(2) eco-signoff-$(1)-$(2)
+eco-round-$(1)-$(2): $(SEQ_LIBS) $(if $(filter 1,$(2)),,eco-signoff-$(1)-$(call eco_previous,$(2)))
+	$$(call eco_round,$(1),$(2))
+	$(if $(filter mre_top,$(1)),,$$(call eco_views,$(1),$(2)))
+
+eco-signoff-$(1)-$(2): eco-round-$(1)-$(2)
+	$(SIGNOFF) run signoff/$(1)_940.toml -D round=$(call eco_results,$(1),$(2)) $(if $(filter mre_top,$(1)), \
+	  -D lane_round=$(call eco_results,mre_lane,$(ECO_LANE_ROUND)) -D head_round=$(call eco_results,mre_head,$(ECO_HEAD_ROUND))) \
+	  --only frozen,timing --out $(call eco_signoff,$(1),$(2))
+endef
+ECO_ROUND_NUMBERS = 1 2 3
+$(foreach level,$(ECO_LEVELS),$(foreach round,$(ECO_ROUND_NUMBERS),$(eval $(call eco_level_rules,$(level),$(round)))))
+
+# every level's rounds in order: lane, head, then the top on the partitions' new views
+$(foreach level,$(ECO_LEVELS),eco-$(level)): eco-%:
+	$(MAKE) eco-signoff-$*-$(ECO_ROUNDS)
+eco-mre_top: eco-mre_lane eco-mre_head
+eco: eco-mre_top
