@@ -111,3 +111,12 @@ $(foreach level,$(ECO_LEVELS),eco-$(level)): eco-%:
 	$(MAKE) eco-signoff-$*-$(ECO_ROUNDS)
 eco-mre_top: eco-mre_lane eco-mre_head
 eco: eco-mre_top
+
+# the rounds' changes against the budget, from sign-off's frozen figures
+.PHONY: check-eco-budget check-eco-budget-case
+check-eco-budget:
+	python3 scripts/check_eco_budget.py $(foreach level,$(ECO_LEVELS),--level $(level) \
+	  build/signoff/$(level)/report.json $(foreach round,$(shell seq 1 $(ECO_ROUNDS)),$(call eco_signoff,$(level),$(round))/report.json))
+
+check-eco-budget-case:
+	bash tests/cases/eco_budget/run_cases.sh
