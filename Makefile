@@ -22,6 +22,8 @@ help:
 	@echo "make report-LEVEL       placed timing, cell counts and flavour shares"
 	@echo "make early              early sign-off of every level"
 	@echo "make check-floorplan-LEVEL  floorplan and scan targets of a placed level"
+	@echo "make eco-measure-LEVEL  routed timing of a level at 940 ps"
+	@echo "make eco                timing ECO rounds towards 940 ps, lane, head, then top"
 
 # lock, design, bench and coverage at every level; mutants over every module, through the top
 function:
