@@ -165,6 +165,18 @@ setup uncertainty, with ideal clocks before the clock tree.
      - 2,117 (62.2% with partitions)
      - `007 top closed`_
 
+   * - 008
+     - 04788d9, 51817b7
+     - every level
+     - routed databases of run 007 timed at 940 ps
+     - -0.53, -2.58, -24.50 (lane, head, top)
+     - -0.53, -12.18, -143.53
+     - +3.77, +9.16, +0.96 FF
+     - n/a
+     - n/a
+     - n/a
+     - `008 eco measure`_
+
 .. _001 first placement: 001_first_placement.rst
 .. _002 top scan ports: 002_top_scan_ports.rst
 .. _003 every level placed: 003_every_level_placed.rst
@@ -172,3 +184,4 @@ setup uncertainty, with ideal clocks before the clock tree.
 .. _005 routed levels: 005_routed_levels.rst
 .. _006 top sign-off: 006_top_signoff.rst
 .. _007 top closed: 007_top_closed.rst
+.. _008 eco measure: 008_eco_measure.rst
