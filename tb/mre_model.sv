@@ -341,6 +341,9 @@ package mre_model_pkg;
     bit dead;
     bit finished;
     bit timed;
+    longint grant_edge;
+    longint start_edge;
+    longint due;
 
     function new(bit [87:0] descriptor_word, int ingress_link);
       word = descriptor_word;
@@ -354,6 +357,9 @@ package mre_model_pkg;
       dead = 0;
       finished = 0;
       timed = 0;
+      grant_edge = -1;
+      start_edge = -1;
+      due = -1;
       for (int a = 0; a < 2; a++) begin
         alive[a] = 0;
         no_member[a] = 0;
@@ -379,6 +385,31 @@ package mre_model_pkg;
     // resolved LAG slots of the first alternative
     function int slots();
       return snap[0] == null ? 0 : snap[0].slots;
+    endfunction
+
+    // resolver cycles, the larger of the two alternatives
+    function int resolver_cycles();
+      int cycles = 1;
+      for (int a = 0; a < alternatives; a++)
+        if (snap[a] != null && snap[a].list[LIST_VALID] && snap[a].slots > cycles)
+          cycles = snap[a].slots;
+      return cycles;
+    endfunction
+
+    // earliest first copy at any copy port, or -1
+    function longint first_seen();
+      longint earliest = -1;
+      for (int l = 0; l < LANES; l++)
+        if (first_copy[l] >= 0 && (earliest < 0 || first_copy[l] < earliest))
+          earliest = first_copy[l];
+      return earliest;
+    endfunction
+
+    function bit any_copies();
+      for (int l = 0; l < LANES; l++)
+        if (has_copies(l))
+          return 1;
+      return 0;
     endfunction
 
     function int remaining(int alt, int lane);
@@ -479,8 +510,14 @@ package mre_model_pkg;
     int link_count [LINKS];
     int evidence [LINKS];
     int copies_seen [LANES];
+    mre_descriptor waiting [LINKS][$];
+    mre_descriptor chain_last;
+    bit paused_ring [64];
 
     function new();
+      chain_last = null;
+      foreach (paused_ring[i])
+        paused_ring[i] = 0;
       for (int l = 0; l < LANES; l++) begin
         current[l] = null;
         copies_seen[l] = 0;
@@ -502,6 +539,7 @@ package mre_model_pkg;
       d.transfer_edge = at_edge;
       all.push_back(d);
       in_flight.push_back(d);
+      waiting[d.link].push_back(d);
       by_handle[int'(d.handle())] = d;
     endfunction
 
@@ -685,31 +723,109 @@ package mre_model_pkg;
       end
     endfunction
 
-    // A lane has a copy waiting when it owes a copy of a descriptor that is
-    // known to have been granted: some lane has already sent a copy of it or
-    // of a later descriptor of the same link, on an earlier edge.
-    function bit lane_waiting(int lane);
+    // Give each descriptor the edge on which its first copy is due. The head
+    // is taken to grant one descriptor per edge, round robin from the link
+    // after the last one and never on a paused edge, to a resolver that takes
+    // each descriptor's resolver cycles.
+    function void set_due_edges(longint at_edge, bit paused);
+      paused_ring[at_edge % 64] = paused;
+      forever begin
+        mre_descriptor d = null;
+        longint earliest = -1;
+        longint grant;
+        longint start;
+        int last_link = LINKS - 1;
+
+        // a core reset empties the pipeline and restarts the search at link 0
+        for (int i = 0; i < LINKS; i++)
+          while (waiting[i].size() > 0 && waiting[i][0].cut) begin
+            void'(waiting[i].pop_front());
+            chain_last = null;
+          end
+        if (chain_last != null && chain_last.cut)
+          chain_last = null;
+
+        for (int i = 0; i < LINKS; i++)
+          if (waiting[i].size() > 0 && (earliest < 0 || waiting[i][0].transfer_edge < earliest))
+            earliest = waiting[i][0].transfer_edge;
+        if (earliest < 0)
+          return;
+        grant = earliest + 1;
+        start = 0;
+        if (chain_last != null) begin
+          if (chain_last.grant_edge + 1 > grant)
+            grant = chain_last.grant_edge + 1;
+          start = chain_last.start_edge + chain_last.resolver_cycles();
+          last_link = chain_last.link;
+        end
+        while (grant <= at_edge && paused_ring[grant % 64])
+          grant++;
+
+        // every transfer that the grant can see must be known
+        if (grant > at_edge)
+          return;
+        for (int k = 1; k <= LINKS && d == null; k++) begin
+          int i = (last_link + k) % LINKS;
+          if (waiting[i].size() > 0 && waiting[i][0].transfer_edge < grant)
+            d = waiting[i].pop_front();
+        end
+        if (grant + 3 > start)
+          start = grant + 3;
+        d.grant_edge = grant;
+        d.start_edge = start;
+        d.due = start + d.resolver_cycles() + 4;
+        chain_last = d;
+      end
+    endfunction
+
+    // A descriptor has reached the lanes when some lane has sent a copy of it
+    // or of a later descriptor of its link on an earlier edge, or, where the
+    // due edge may be used, when that edge has come.
+    function bit reached(mre_descriptor d, longint at_edge, bit use_due);
+      if (d.link_seq <= evidence[d.link])
+        return 1;
+      return use_due && d.due >= 0 && d.due <= at_edge;
+    endfunction
+
+    // The due edge counts only for descriptors transferred after quiet_from.
+    function bit lane_queued(int lane, longint at_edge, longint quiet_from);
       purge(lane);
       for (int i = 0; i < LINKS; i++) begin
         int key = lane * LINKS + i;
-        if (outstanding[key].size() > 0 && outstanding[key][0].link_seq <= evidence[i])
-          return 1;
+        foreach (outstanding[key][j]) begin
+          mre_descriptor d = outstanding[key][j];
+          if (!d.lane_complete(lane) && reached(d, at_edge, d.transfer_edge > quiet_from))
+            return 1;
+        end
       end
       return 0;
     endfunction
 
-    // descriptors known to be granted that still owe the lane a copy
-    function int lane_backlog(int lane);
+    // descriptors that have reached the lanes and still owe the lane a copy
+    function int lane_backlog(int lane, longint at_edge);
       int total = 0;
+      purge(lane);
       for (int i = 0; i < LINKS; i++) begin
         int key = lane * LINKS + i;
-        for (int j = 0; j < outstanding[key].size(); j++) begin
-          if (outstanding[key][j].link_seq > evidence[i])
-            break;
-          total++;
-        end
+        foreach (outstanding[key][j])
+          if (!outstanding[key][j].lane_complete(lane) && reached(outstanding[key][j], at_edge, 1))
+            total++;
       end
       return total;
+    endfunction
+
+    // owed copy of the lane with the earliest due edge, or null
+    function mre_descriptor lane_next(int lane);
+      mre_descriptor next = null;
+      for (int i = 0; i < LINKS; i++) begin
+        int key = lane * LINKS + i;
+        foreach (outstanding[key][j]) begin
+          mre_descriptor d = outstanding[key][j];
+          if (!d.lane_complete(lane) && (next == null || (d.due >= 0 && (next.due < 0 || d.due < next.due))))
+            next = d;
+        end
+      end
+      return next;
     endfunction
 
     function int owed(int lane);

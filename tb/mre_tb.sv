@@ -251,11 +251,23 @@ module mre_tb;
 
   // throughput figures
   bit measuring = 0;
-  longint copy_waiting [LANES];
-  longint copy_sent [LANES];
-  longint intake_room = 0;
+  longint queued_cycles [LANES];
+  longint copy_cycles [LANES];
+  longint copy_unqueued [LANES];
+  longint intake_offered = 0;
   longint intake_taken = 0;
   longint multi_slot_edge = -1000;
+  longint crowded_edge [LANES];
+  longint table_edge = -1000;
+
+  // A lane has room while fewer descriptors than this owe it a copy: the
+  // work-queue credits less the 8 edges from grant to first copy and the 2
+  // edges of the credit return.
+  localparam int ROOM_BACKLOG = WQ_CREDITS - 10;
+
+  // edges before a transfer that must be free of table operations and of
+  // crowded lanes, so that the head held nothing else for the descriptor
+  localparam int QUIET_EDGES = 16;
 
   // first-copy latency
   bit latency_exact = 0;
@@ -445,8 +457,9 @@ module mre_tb;
       copies_total[l] = 0;
       credits_total[l] = 0;
       credit_unknown[l] = 0;
-      copy_waiting[l] = 0;
-      copy_sent[l] = 0;
+      queued_cycles[l] = 0;
+      copy_cycles[l] = 0;
+      crowded_edge[l] = -1000;
       for (int i = 0; i < 8; i++)
         credit_ring[l][i] = 0;
     end
@@ -660,44 +673,65 @@ module mre_tb;
     end
   endtask
 
-  // Throughput bookkeeping, from the state before this edge's events.
-  //
-  // Copy rate: a lane has a copy waiting when the model holds a copy that it
-  // still owes and whose descriptor is known to have been granted, because
-  // some lane has sent a copy of it, or of a later descriptor of the same
-  // ingress link, on an earlier edge. It has a credit when the counter, as the
-  // model keeps it from the loaded value, the credits returned and the copies
-  // sent, is above zero. The rate is the share of such cycles with a copy.
-  //
-  // Intake rate: the lanes have room when, in every lane, the descriptors
-  // known to be granted that still owe the lane a copy number fewer than the
-  // work-queue credits, and no descriptor with two or more resolved LAG slots
-  // was transferred in the last 32 cycles (such a descriptor holds the
-  // resolver for several cycles and uses up the input-queue credits). The
-  // rate is the number of transfers in such cycles over their number.
+  // Throughput at the ports, from the state before this edge's events, as
+  // the specification defines work queued and room.
   task automatic measure(longint edge_now);
     bit room = 1;
+    bit offered = 0;
+    bit taken = 0;
+    bit held = op_in_progress;
+    if (op_in_progress)
+      table_edge = edge_now;
+
+    // A crowded lane holds the head only for the other lanes' copies: a lane
+    // alone still has a full work queue to send while it waits.
+    for (int l = 0; l < LANES; l++)
+      if (board.lane_backlog(l, edge_now) >= ROOM_BACKLOG) begin
+        crowded_edge[l] = edge_now;
+        room = 0;
+        for (int other = 0; other < LANES; other++)
+          if (other != l && board.owed(other) > 0)
+            held = 1;
+      end
+    board.set_due_edges(edge_now, held);
     if (!measuring)
       return;
+
+    // copy rate
     for (int l = 0; l < LANES; l++) begin
-      int credit = credit_before(l, edge_now);
-      if (board.lane_backlog(l) >= WQ_CREDITS)
-        room = 0;
-      if (board.lane_waiting(l) && credit > 0 && !credit_unknown[l]) begin
-        copy_waiting[l]++;
-        if (cpy_valid[l] === 1'b1)
-          copy_sent[l]++;
-      end
+      bit credit = !credit_unknown[l] && credit_before(l, edge_now) > 0;
+      bit queued = credit && board.lane_queued(l, edge_now, quiet_from(l));
+      bit sent = cpy_valid[l] === 1'b1;
+      if (queued) begin
+        queued_cycles[l]++;
+        if (sent)
+          copy_cycles[l]++;
+      end else if (sent)
+        copy_unqueued[l]++;
     end
-    if (edge_now - multi_slot_edge <= 32)
+
+    // intake rate
+    if (edge_now - multi_slot_edge <= 32 || op_in_progress)
       room = 0;
-    if (room) begin
-      intake_room++;
-      for (int i = 0; i < LINKS; i++)
-        if (ing_valid[i] === 1'b1 && ing_ready[i] === 1'b1)
-          intake_taken++;
+    for (int i = 0; i < LINKS; i++) begin
+      offered |= ing_valid[i] === 1'b1;
+      taken |= ing_valid[i] === 1'b1 && ing_ready[i] === 1'b1;
+    end
+    if (room && offered) begin
+      intake_offered++;
+      if (taken)
+        intake_taken++;
     end
   endtask
+
+  // last transfer edge after which the due edge may not count in the lane
+  function automatic longint quiet_from(int lane);
+    longint from = table_edge;
+    for (int l = 0; l < LANES; l++)
+      if (l != lane && crowded_edge[l] > from)
+        from = crowded_edge[l];
+    return from + QUIET_EDGES;
+  endfunction
 
   task automatic sample_ingress(longint edge_now);
     for (int i = 0; i < LINKS; i++) begin
@@ -1537,10 +1571,11 @@ module mre_tb;
   function automatic void start_measuring();
     measuring = 1;
     for (int l = 0; l < LANES; l++) begin
-      copy_waiting[l] = 0;
-      copy_sent[l] = 0;
+      queued_cycles[l] = 0;
+      copy_cycles[l] = 0;
+      copy_unqueued[l] = 0;
     end
-    intake_room = 0;
+    intake_offered = 0;
     intake_taken = 0;
   endfunction
 
@@ -1550,22 +1585,22 @@ module mre_tb;
     for (int l = 0; l < LANES; l++) begin
       if (!lane_mask[l])
         continue;
-      if (copy_waiting[l] < 100) begin
-        fail($sformatf("lane %0d had only %0d cycles with a copy waiting; no copy rate", l, copy_waiting[l]));
+      if (queued_cycles[l] < 100) begin
+        fail($sformatf("lane %0d had only %0d cycles with work queued; no copy rate", l, queued_cycles[l]));
         return 0.0;
       end
-      if (100.0 * copy_sent[l] / copy_waiting[l] < lowest)
-        lowest = 100.0 * copy_sent[l] / copy_waiting[l];
+      if (100.0 * copy_cycles[l] / queued_cycles[l] < lowest)
+        lowest = 100.0 * copy_cycles[l] / queued_cycles[l];
     end
     return lowest;
   endfunction
 
   function automatic real intake_rate();
-    if (intake_room < 100) begin
-      fail($sformatf("only %0d cycles with room in every lane; no intake rate", intake_room));
+    if (intake_offered < 100) begin
+      fail($sformatf("only %0d cycles with an offer and room in every lane; no intake rate", intake_offered));
       return 0.0;
     end
-    return 100.0 * intake_taken / intake_room;
+    return 100.0 * intake_taken / intake_offered;
   endfunction
 
   initial begin
@@ -2154,11 +2189,15 @@ module mre_tb;
     real intake;
     measuring = 0;
     if (copy_name != "") begin
+      string lane_name = copy_name.substr(0, copy_name.len() - 5);
       copies = copy_rate(lane_mask);
       for (int l = 0; l < LANES; l++)
-        if (lane_mask[l])
-          progress($sformatf("lane %0d: %0d copies in %0d cycles with a copy waiting and a credit",
-                             l, copy_sent[l], copy_waiting[l]));
+        if (lane_mask[l]) begin
+          progress($sformatf("lane %0d: %0d copies in %0d cycles with work queued, %0d copies in other cycles",
+                             l, copy_cycles[l], queued_cycles[l], copy_unqueued[l]));
+          if (queued_cycles[l] > 0)
+            $display("FIGURE %s_lane%0d_pct %0.2f", lane_name, l, 100.0 * copy_cycles[l] / queued_cycles[l]);
+        end
       $display("FIGURE %s %0.2f", copy_name, copies);
       if (copies < 99.0)
         fail($sformatf("%s is %0.2f, below 99", copy_name, copies));
@@ -2166,7 +2205,7 @@ module mre_tb;
     if (intake_name == "")
       return;
     intake = intake_rate();
-    progress($sformatf("%0d transfers in %0d cycles with room in every lane", intake_taken, intake_room));
+    progress($sformatf("transfers on %0d of %0d edges with an offer and room in every lane", intake_taken, intake_offered));
     $display("FIGURE %s %0.2f", intake_name, intake);
     if (intake < 99.0)
       fail($sformatf("%s is %0.2f, below 99", intake_name, intake));
