@@ -269,6 +269,17 @@ module mre_tb;
   // crowded lanes, so that the head held nothing else for the descriptor
   localparam int QUIET_EDGES = 16;
 
+  // lanes whose copy port must never idle while work is queued
+  bit [LANES-1:0] idle_watch = '0;
+  bit [LANES-1:0] idle_watched = '0;
+  int idle_count [LANES];
+  int idle_between [LANES];
+  longint idle_first [LANES];
+  string copy_trace [LANES];
+  int trace_first [LANES];
+  bit [29:0] trace_handle [LANES];
+  int trace_letter [LANES];
+
   // first-copy latency
   bit latency_exact = 0;
   int latency_worst = 0;
@@ -708,6 +719,8 @@ module mre_tb;
           copy_cycles[l]++;
       end else if (sent)
         copy_unqueued[l]++;
+      if (idle_watch[l])
+        watch_idle(l, edge_now, queued, sent);
     end
 
     // intake rate
@@ -732,6 +745,59 @@ module mre_tb;
         from = crowded_edge[l];
     return from + QUIET_EDGES;
   endfunction
+
+  // Trace the copy port: a letter for each copy, the next letter for the next
+  // descriptor, '!' for an idle edge with work queued and '-' for one without.
+  function automatic void watch_idle(int lane, longint edge_now, bit queued, bit sent);
+    string mark = queued ? "!" : "-";
+    mre_descriptor next;
+    if (sent) begin
+      if (cpy_data[lane][39:10] != trace_handle[lane]) begin
+        trace_handle[lane] = cpy_data[lane][39:10];
+        trace_letter[lane] = (trace_letter[lane] + 1) % 26;
+      end
+      mark = $sformatf("%c", 8'd97 + 8'(trace_letter[lane]));
+    end
+    if (copy_trace[lane].len() < 4000)
+      copy_trace[lane] = {copy_trace[lane], mark};
+    if (!queued || sent)
+      return;
+
+    idle_count[lane]++;
+    if (board.current[lane] == null)
+      idle_between[lane]++;
+    if (idle_count[lane] == 1) begin
+      idle_first[lane] = edge_now;
+      trace_first[lane] = copy_trace[lane].len() - 1;
+    end
+    if (idle_count[lane] > 3)
+      return;
+    next = board.lane_next(lane);
+    fail($sformatf("lane %0d: copy port idle with work queued and %0d credits, %s; next owed %s, transferred on edge %0d, due on edge %0d",
+                   lane, credit_before(lane, edge_now),
+                   board.current[lane] == null ? "between descriptors" : "inside a descriptor",
+                   next == null ? "none" : next.describe(), next == null ? -1 : next.transfer_edge,
+                   next == null ? -1 : next.due));
+  endfunction
+
+  // report the idle edges of the watched lanes
+  task automatic report_idle(string name);
+    for (int l = 0; l < LANES; l++) begin
+      int from;
+      if (!idle_watched[l])
+        continue;
+      progress($sformatf("%s: lane %0d idled on %0d edges with work queued, %0d of them between descriptors",
+                         name, l, idle_count[l], idle_between[l]));
+      if (idle_count[l] == 0)
+        continue;
+      from = trace_first[l] > 40 ? trace_first[l] - 40 : 0;
+      progress($sformatf("%s: lane %0d port from edge %0d: %s", name, l, idle_first[l] - (trace_first[l] - from),
+                         copy_trace[l].substr(from, from + 99 < copy_trace[l].len() ? from + 99 : copy_trace[l].len() - 1)));
+      if (idle_count[l] > 3)
+        fail($sformatf("%s: lane %0d idled on %0d edges with work queued, the first on edge %0d",
+                       name, l, idle_count[l], idle_first[l]));
+    end
+  endtask
 
   task automatic sample_ingress(longint edge_now);
     for (int i = 0; i < LINKS; i++) begin
@@ -1574,6 +1640,13 @@ module mre_tb;
       queued_cycles[l] = 0;
       copy_cycles[l] = 0;
       copy_unqueued[l] = 0;
+      idle_count[l] = 0;
+      idle_between[l] = 0;
+      idle_first[l] = -1;
+      copy_trace[l] = "";
+      trace_first[l] = 0;
+      trace_letter[l] = 25;
+      trace_handle[l] = '0;
     end
     intake_offered = 0;
     intake_taken = 0;
@@ -2366,6 +2439,56 @@ module mre_tb;
     plan_group(group, make_list(1, 0, none), bitmap);
   endtask
 
+  // Groups whose copies all go to one lane: one bitmap port, two bitmap
+  // ports, a bitmap port and a pick of the lane's own LAG, and the pick alone.
+  localparam int ALONE_GROUP = 80;
+
+  task automatic plan_alone_groups(int lane);
+    bit [63:0] bitmap [LANES];
+    int per_lane [LANES];
+    int lags [$];
+    int base = ALONE_GROUP + 4 * lane;
+    single_lane_group(base, lane, 1);
+    single_lane_group(base + 1, lane, 2);
+    lags = '{LAG_LANE + lane};
+    for (int l = 0; l < LANES; l++)
+      per_lane[l] = l == lane ? 1 : 0;
+    draw_bitmap(per_lane, lag_ports(lags), bitmap);
+    plan_group(base + 2, make_list(1, 0, lags), bitmap);
+    lags = '{LAG_LANE + LANES + lane};
+    per_lane[lane] = 0;
+    draw_bitmap(per_lane, '0, bitmap);
+    plan_group(base + 3, make_list(1, 0, lags), bitmap);
+  endtask
+
+  // one lane alone, first with one copy per descriptor and then with a mix
+  // of one and two, all four links offering in every cycle
+  task automatic alone_phase(int lane);
+    int base = ALONE_GROUP + 4 * lane;
+    for (int i = 0; i < LINKS; i++) begin
+      link_pattern[i] = i % 2 == 0 ? '{base, base + 3} : '{base + 3, base};
+      link_position[i] = 0;
+    end
+    idle_watch = 4'(1 << lane);
+    idle_watched |= idle_watch;
+    traffic_on = 1;
+    progress($sformatf("lane %0d alone, one copy per descriptor", lane));
+    core_cycles(300);
+    for (int i = 0; i < LINKS; i++) begin
+      link_pattern[i] = '{base + i % 4, base + (i + 1) % 4, base + (i + 2) % 4, base + (i + 3) % 4};
+      link_position[i] = 0;
+    end
+    progress($sformatf("lane %0d alone, one or two copies per descriptor", lane));
+    core_cycles(300);
+    stop_traffic();
+    while (offers_pending() || !board.idle())
+      core_cycles(1);
+    idle_watch = '0;
+    core_cycles(QUIET_EDGES);
+    for (int i = 0; i < LINKS; i++)
+      link_pattern[i].delete();
+  endtask
+
   task automatic test_dr2();
     real two_copy;
     real two_intake;
@@ -2377,6 +2500,8 @@ module mre_tb;
       single_lane_group(62 + l, l, 4);
     single_lane_group(ORDER_GROUP, 0, 1);
     plan_port_up(0);
+    for (int l = 0; l < LANES; l++)
+      plan_alone_groups(l);
     start_with(48);
 
     // two sets, alternating on each link and so in the grant order
@@ -2408,6 +2533,14 @@ module mre_tb;
     stop_traffic();
     for (int i = 0; i < LINKS; i++)
       link_pattern[i].delete();
+    wait_idle();
+
+    // each lane alone, its copy port watched for idle edges with work queued
+    start_measuring();
+    for (int l = 0; l < LANES; l++)
+      alone_phase(l);
+    report_idle("lane alone");
+    report_rates("copy_rate_dr2_alone_pct", "", 4'b1111);
     wait_idle();
 
     // grant order and LAG list banks
