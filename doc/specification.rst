@@ -260,6 +260,52 @@ are used up, and no queue is ever pushed while full.
 The copy credit counter of each lane is defined in *Kuantan-MRE ports and
 registers*, section Copy credits.
 
+Throughput
+~~~~~~~~~~
+
+The testbench measures both rates at the block's ports, against the
+reference model, on every core edge from the values sampled at that edge.
+
+The due edge of a descriptor is the edge on which its first copy can be
+seen at a copy port. For it the head is taken to grant one descriptor per
+edge, from the first link after the last granted one that holds a
+descriptor transferred on an earlier edge, and never on an edge on which
+the head may be held. The resolver starts a descriptor 3 edges after its
+grant, or once it has finished the one before, whichever is later, and
+spends r = max(1, k) cycles on it (1 for an invalid group). The due edge is
+the start plus r + 4, so a descriptor granted at once is due on A + 8 + r,
+the latency given in *Kuantan-MRE ports and registers*, section Latency.
+
+A descriptor has reached the lanes once some lane has sent a copy of it, or
+of a later descriptor of the same ingress link, on an earlier edge. It has
+also reached them on its due edge, provided that it was transferred more
+than 16 edges after the last edge on which a table operation was
+outstanding or a lane other than the measured one was crowded.
+
+Lane N has work queued on an edge when its copy credit counter is above
+zero, as the testbench follows it from the loaded value, the credits
+returned and the copies sent, and the reference model owes lane N a copy of
+a descriptor that has reached the lanes. The copy rate of lane N is the
+share of these edges on which ``cpyN_valid`` is high.
+
+A lane is crowded when 6 or more descriptors that have reached the lanes
+still owe it a copy. That is its 16 work-queue credits less the 8 edges
+from grant to first copy and the 2 edges that a returned credit takes. The
+head may be held while a table operation is outstanding, and while a lane
+is crowded and another lane is owed a copy.
+
+Every lane has room on an edge when no lane is crowded, no table operation
+is outstanding and no descriptor with two or more resolved LAG slots was
+transferred in the last 32 edges. The intake rate is taken over the edges
+with room in every lane on which ``ingN_valid`` is high on at least one
+link. It is the share of them on which a descriptor is transferred, with
+``ingN_valid`` and ``ingN_ready`` both high on some link.
+
+Both rates must be at least 99% in the sustained workload. In the
+single-lane part of the dr2 run each lane in turn receives descriptors
+whose copies are all its own, and its copy port must never be idle while
+it has work queued.
+
 Table operations
 ~~~~~~~~~~~~~~~~
 
