@@ -708,6 +708,20 @@ same principle.
      - 90%
      - static in both modes
 
+Sign-off at the top reads each partition through its timing view, whose
+arcs carry the partition's clock tree and logic without the 5% derate.
+Flat timing derates them, so on a path into or out of a partition it
+reads about 5% of the partition's own clock insertion and logic less than
+sign-off at the top. On paths into the head's ingress FIFOs that is about
+20 ps (2% of the period), and on the lanes' scan outputs 33 ps, of which
+most is the two timers' treatment of the reference register's clock on
+output budgets. A partition should keep its share less this difference
+wherever flat timing would otherwise fall below it. The head's ingress
+inputs are such a class, and its 40% is to become 34% (see the design
+review). The flat margin and the difference of every class of partition
+pins are listed by ``make report-boundary`` and recorded with each closure
+run.
+
 The split comes from the distances of the widest path, the broadcast bus
 from the head to lane 0 or lane 3. All figures are estimates at SS.
 
