@@ -58,14 +58,18 @@ ci-checks: check-floorplan-cases check-latency check-latency-case check-xprop ch
 
 ci: function ci-layout ci-checks
 
-# every level from the sources to GDS, each signed off whole in turn, then the own checks
+# Every level from the sources to GDS, each signed off whole in turn with its figures recorded,
+# then the flow's routed timing against sign-off's, the partition boundaries and the own checks.
+SIGNOFF_RECORD ?= --record
 signoff:
 	$(MAKE) final-mre_lane views-mre_lane final-mre_head views-mre_head final-mre_top
 	$(MAKE) place-mre_lane place-mre_head place-mre_top report-mre_lane report-mre_head report-mre_top
 	status=0; \
 	for level in mre_lane mre_head mre_top; do \
-	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_RECORD) --out build/signoff/$$level || status=1; \
 	done; \
+	$(MAKE) report-final-mre_lane report-final-mre_head report-final-mre_top check-flow-signoff || status=1; \
+	$(MAKE) report-boundary || status=1; \
 	$(MAKE) check-own check-own-cases || status=1; \
 	exit $$status
 
