@@ -7,13 +7,14 @@ CHECK_SCAN_LEVELS = $(addprefix check-scan-,$(CHECK_LEVELS))
 CHECK_SCAN_CASES = $(addprefix check-scan-cases-,$(CHECK_LEVELS))
 
 .PHONY: check-own check-own-cases check-scan check-scan-cases check-xprop check-xprop-case \
-        check-vt check-vt-cases check-latency check-latency-case $(CHECK_SCAN_LEVELS) $(CHECK_SCAN_CASES)
+        check-vt check-vt-cases check-latency check-latency-case check-throughput-case \
+        $(CHECK_SCAN_LEVELS) $(CHECK_SCAN_CASES)
 
 check-own: check-scan check-xprop check-vt check-latency check-ir-split check-flat
 
 # each bad input must be rejected
 check-own-cases: check-scan-cases check-xprop-case check-vt-cases check-latency-case check-ir-split-case check-flat-case \
-  check-flow-signoff-case
+  check-flow-signoff-case check-throughput-case
 
 # scan shift through every chain of a placed level
 check-scan: $(CHECK_SCAN_LEVELS)
@@ -49,6 +50,10 @@ check-latency:
 
 check-latency-case:
 	LATENCY_SIM='$(CHECK_LATENCY_SIM)' bash scripts/check_latency.sh expect-fail tests/cases/latency/bound7.args
+
+# a walker that rests after each entry must fail the dr2 run
+check-throughput-case:
+	bash scripts/check_throughput_case.sh
 
 # IR drop of the top at each partition plus the partition's own
 .PHONY: check-ir-split check-ir-split-case
