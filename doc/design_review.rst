@@ -168,6 +168,35 @@ those have run.
        valid.
      - reset run (passed): ``ingN_ready`` stays low after the reset
        until ENABLE is set. Closed.
+   * - DR12
+     - Flat timing through the hierarchy missed by 15.3 ps from
+       ``ing0_valid`` to the head's FIFO count, where sign-off at the top
+       read +3.9 ps on the head's timing view. The head spent 286 ps of
+       its 40% on a seven-gate path from the valid to the count, the top
+       put a 48 ps hold buffer on the link, and flat timing derates the
+       head's own clock tree and logic, which the view does not.
+     - medium
+     - The head keeps 34% of the ingress inputs in place of 40%, so that
+       synthesis puts the valid last in the count logic, and its budgets
+       leave the flat difference (see the specification's partition
+       budgets). Not built at commit 8966bae: the rebuilt head moved the
+       top's clock tree (see run 009).
+     - With the 34% head, flat timing read +43.9 ps on the head's ingress
+       inputs (run 009, trial layouts), but the top built on it missed
+       sign-off by 20.0 ps on two lane 3 scan inputs. Open.
+   * - DR13
+     - Global routing of the top overflowed by 129 tracks in the band
+       above the head at lane 1's east edge, and the head by 271 tracks
+       in the strip above its SRAMs.
+     - low
+     - Head: SRAMs two 2.16 um steps lower (1 track left). Top: the band
+       carries the port-up vector to lanes 0 and 1 (256 wires), the
+       broadcast bus branching west (127) and the credit returns, about
+       89% of its tracks by the floorplan estimate, above the 85% that
+       the router's 0.15 adjustment leaves.
+     - Detailed routing completes with no violation at every level (run
+       009). Three floorplan changes at the top did not clear the band
+       (run 009). Open.
    * - none
      - Copy and ready outputs were said to miss their 40% and 50%
        budgets once 500 ps of clock insertion was added.
