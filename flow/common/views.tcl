@@ -5,6 +5,10 @@ set corner $::env(VIEW_CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set root [file normalize [file dirname [info script]]/../..]
 set views $root/build/$level/views
+if {[info exists ::env(VIEW_DIR)]} {
+  set views $::env(VIEW_DIR)
+}
+file mkdir $views
 
 # libraries of one corner (SS, TT or FF), and the SRAMs' single view
 set suffix [dict get {slow SS typical TT fast FF} $corner]
@@ -16,6 +20,13 @@ foreach flavour {RVT LVT SLVT} {
 }
 foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_256x34} {
   read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# At the top, the partitions' own views of the same corner
+if {[info exists ::env(VIEW_LIBS)]} {
+  foreach file $::env(VIEW_LIBS) {
+    read_liberty $file
+  }
 }
 read_db $::env(FINAL_DB)
 
