@@ -11,6 +11,7 @@ include tools/sim.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include eco/eco.mk
+include flow/handoff/handoff.mk
 
 .PHONY: help ci ci-layout ci-checks function early signoff check-floorplan-cases check-global-place-cases docs
 
@@ -24,6 +25,8 @@ help:
 	@echo "make check-floorplan-LEVEL  floorplan and scan targets of a placed level"
 	@echo "make eco-measure-LEVEL  routed timing of a level at 940 ps"
 	@echo "make eco                timing ECO rounds towards 940 ps, lane, head, then top"
+	@echo "make handoff            every level's views for integration in build/handoff/975"
+	@echo "                        (HANDOFF_REVISION=940 from the last ECO rounds)"
 
 # lock, design, bench and coverage at every level; mutants over every module, through the top
 function:
