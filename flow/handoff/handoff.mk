@@ -115,3 +115,7 @@ handoff: $(SEQ_LIBS)
 	python3 flow/handoff/manifest.py write --revision $(HANDOFF_REVISION) --home $(HANDOFF_HOME) \
 	  --sources $(HANDOFF_WORK)/sources.txt --signoff $(HANDOFF_SIGNOFF) $(addprefix --level ,$(HANDOFF_LEVELS))
 
+# The manifest must reject a missing file, a file of unrecorded origin and a missing sign-off SPEF.
+.PHONY: check-handoff-case
+check-handoff-case:
+	bash tests/cases/handoff/run_cases.sh
