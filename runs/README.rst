@@ -177,6 +177,18 @@ setup uncertainty, with ideal clocks before the clock tree.
      - n/a
      - `008 eco measure`_
 
+   * - 009
+     - 25d9e70
+     - every level
+     - hand-off views of the run 007 results at 975 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `009 handoff 975`_
+
 .. _001 first placement: 001_first_placement.rst
 .. _002 top scan ports: 002_top_scan_ports.rst
 .. _003 every level placed: 003_every_level_placed.rst
@@ -185,3 +197,4 @@ setup uncertainty, with ideal clocks before the clock tree.
 .. _006 top sign-off: 006_top_signoff.rst
 .. _007 top closed: 007_top_closed.rst
 .. _008 eco measure: 008_eco_measure.rst
+.. _009 handoff 975: 009_handoff_975.rst
