@@ -139,6 +139,14 @@ mode SDCs give each port budget against one reference register, the one
 nearest the mean clock arrival at SS (for the top ``u_table.result[11]``
 on core_clk and ``u_axi.s_axi_rdata[30]`` on axi_clk).
 
+The power and IR-drop figures that the integration notes give are those
+of the sign-off runs that the hand-off read. From the top's report::
+
+  total pass 199.9 mW on the run test=workload, mode func, corner TT
+  note: each mre_lane counts with the 42.6 mW of its own run
+  note: each mre_head counts with the 25.12 mW of its own run
+  drop/VDD pass 1.3366 % (at most 2), 9.36 mV at u_head (197.964, 42.504)
+
 The top's timing views at the three corners give ``cpy0_valid`` a
 clock-to-output of 588, 434 and 347 ps (SS, TT, FF, at the smallest
 slew and load), clock insertion included.
