@@ -12,23 +12,28 @@ receives.
 Outline and layers
 ------------------
 
-The block is a rectangle of 396.14 x 263.25 um, placed in R0. The outline
-was fixed at RTL freeze (commit 5b83ce5). Signals are routed on M2 to M7
-and power on M8 and M9, so the chip routes nothing over the block.
+The block is a rectangle of 396.144 x 263.250 um, placed in R0 (run 009).
+Signals are routed on M2 to M7 and power on M8 and M9, so the chip routes
+nothing over the block. The outline and pins stay as they are in the ECO
+revision.
 
-=======  ===========================  ================================  ======
-Edge     Position                     Pins                              Layers
-=======  ===========================  ================================  ======
-west     at the southwest corner      ``core_clk``, ``axi_clk``,        M4, M6
-                                      ``core_rst_n``, ``axi_rst_n``,
-                                      ``s_axi_*``, ``scan_en``,
-                                      ``test_mode``, ``scan_in``,
-                                      ``scan_out``
-south    middle, x 161 to 247 um      ``ing0_*`` to ``ing3_*``          M3, M5
-north    above lane N, x from 24 um   ``cpyN_valid``, ``cpyN_data``,    M3, M5
-         in steps of 93 um            ``cpyN_credit``
-east     south half                   ``port_up``                       M4, M6
-=======  ===========================  ================================  ======
+=======  =====================================  =============================  ======
+Edge     Pins                                   Position (um)                  Layers
+=======  =====================================  =============================  ======
+west     ``core_clk``, ``axi_clk``,             y 3.4 to 5.6                   M4
+         ``core_rst_n``, ``axi_rst_n``
+west     ``s_axi_*`` (114 pins)                 y 8.2 to 59.8                  M4, M6
+west     ``scan_en``, ``test_mode``,            y 63.9 to 105.6                M4, M6
+         ``scan_in``, ``scan_out``
+south    ``ing0_*`` to ``ing3_*``               x 164.0 to 232.0               M3, M5
+north    ``cpyN_valid``, ``cpyN_data``,         above lane N: x 33.6 to 74.7,  M5
+         ``cpyN_credit``                        129.5 to 170.6, 225.4 to
+                                                266.5, 321.3 to 362.4
+east     ``port_up``                            y 21.0 to 148.6                M4, M6
+=======  =====================================  =============================  ======
+
+Positions are measured from the southwest corner along the edge, from the
+block's abstract (run 009).
 
 The chip's clock spine must end at the southwest corner, where the clock
 pins are. Each egress pipe's copy-out and credit logic sits above its lane,
@@ -52,11 +57,12 @@ offset between the two clocks at the pins is not part of the block's
 sign-off. The chip must time it on the crossing paths, where the hold
 uncertainty of 8 ps is the only margin that the block allows for it.
 
-Insertion delay inside the block is at most 595 ps and skew at most
-100 ps (budgets, replaced by the figures of the clock-tree run). The
-block's timing model carries the insertion delay. Its port budgets are
-counted from the mean clock arrival at its registers, so the chip's
-registers on these interfaces must be balanced to that arrival.
+The core clock reaches the block's registers after 487 ps at SS, with a
+skew of 58 ps, measured flat through the hierarchy (run 007), against the
+specification's 595 ps and 100 ps. The block's timing model carries the
+insertion delay. Its port budgets are counted from the mean clock arrival
+at its registers, so the chip's registers on these interfaces must be
+balanced to that arrival.
 
 Resets
 ------
@@ -129,12 +135,54 @@ Ports                                  Outside share   Base        ECO
 other ports                            50%             487.5 ps    470 ps
 =====================================  ==============  ==========  ==========
 
+In shift mode every port takes 50% of the 10 ns period on the clock of
+its interface. The mode SDCs of the hand-off give each budget against one
+reference register, the one nearest the mean clock arrival at SS
+(``u_table.result[11]`` for core_clk and ``u_axi.s_axi_rdata[30]`` for
+axi_clk in the base revision, run 009).
+
 The copy links have no ready. An egress pipe must take a copy in every
 cycle in which ``cpyN_valid`` is high, because the block sends a copy only
 against a credit that the pipe has returned.
 
-SRAMs and power
----------------
+Supplies and power
+------------------
+
+The block has one supply, VDD, and its ground, VSS. Both are pins on M9
+over the full height of the block, 37 shapes each (run 009), and the
+block's mesh on M8 and M9 has a pitch of 10.8 um (run 007). Each partition
+has its supply pins on M6, which the top's grid joins.
+
+Sign-off takes power from the activity of the sustained workload at TT,
+with the SRAMs at their assumed power below.
+
+==========================  ==========  =================================
+Level                       Power       Run
+==========================  ==========  =================================
+mre_lane, each of four      42.6 mW     007
+mre_head                    25.1 mW     006
+mre_top, whole block        199.9 mW    007, each partition counted
+                                        with its own run's figure (009)
+==========================  ==========  =================================
+
+The static IR-drop limit of 3% per rail is split between the levels,
+because a partition's drop adds to the top's drop at its power pins. The
+chip's own drop down to the block's mesh is outside that share.
+
+==========================  ==========  =================================  ==============
+Level                       Share       Measured (sign-off)                Run
+==========================  ==========  =================================  ==============
+mre_top, its own grid       2.0%        1.34% on VDD, 1.19% on VSS         007
+mre_head                    1.0%        0.38% on VDD                       005, 007
+mre_lane                    1.0%        0.48% on VDD                       005, 007
+block, summed               3%          1.71% on VDD, at the head          007
+==========================  ==========  =================================  ==============
+
+The summed figure adds each partition's own drop to the top's drop at its
+power pins (``make check-ir-split``).
+
+SRAMs
+-----
 
 =====================  =====  ================  ==================================
 SRAM                   Count  Power (assumed)   Views
@@ -145,19 +193,27 @@ fakeram7_128x64        8      3 mW each         as above
 fakeram7_256x34        4      3 mW each         as above
 =====================  =====  ================  ==================================
 
-The SRAMs take 100 mW in all. Timing figures of paths through them rest on
-typical-only models and are estimates. The block's power mesh on M8 and M9
-is fed at the bump positions. The static IR drop inside the block is at
-most 3% per rail, split as 2.0% in the top's own grid and 1.0% in each
-partition, counted from the mesh. The chip's own drop down to the mesh is
-outside that share. Cell power is taken from the activity of the sustained
-workload.
+The lanes hold the first two kinds (four and two in each lane) and the
+head holds the four fakeram7_256x34. The kit gives each SRAM a typical
+Liberty view alone, so the following rest on it:
+
+- Every path that starts or ends at an SRAM is timed on the typical model
+  at SS and FF as well as at TT. The partitions' own sign-off derates the
+  SRAMs by 10% for this, and those figures are estimates.
+- The partitions' timing views are written without derates. The top
+  derates each view by 5% as a whole, so a boundary path of a partition
+  that passes an SRAM carries the typical model with the 5% derate only.
+- The SRAMs' 100 mW in all is an assumption of the specification, which
+  sign-off adds to the cell power, so the power and IR-drop figures above
+  are estimates.
 
 Scan
 ----
 
-The block has 68 scan chains (6 of the top's own, 6 of mre_head and 14 of
-each lane), each of at most 360 flops and within one clock domain. Shift
+The block has 73 scan chains, each within one clock domain: 7 of the
+top's own (two on axi_clk and five on core_clk), 6 of mre_head and 15 of
+each lane (run 003). The longest chains hold 355 flops at the top, 310 in
+the head and 336 in a lane (README, run 003), against a limit of 400. Shift
 runs at 10 ns on both clocks with ``scan_en`` and ``test_mode`` at 1. The
 order of the chains on ``scan_in`` and ``scan_out`` is given in
 *Kuantan-MRE ports and registers*, section Top-level ports.
@@ -165,20 +221,67 @@ order of the chains on ``scan_in`` and ``scan_out`` is given in
 Deliverables
 ------------
 
-Each level is delivered for the base revision (975 ps) and the ECO
-revision (940 ps), which is built by timing ECO from the base routed
-database.
+Each revision is delivered in a folder of its own, build/handoff/975 for
+the base revision and build/handoff/940 for the ECO revision, with one
+folder for each level. Each level folder contains these files.
 
-========  ==================================================================
-Level     Views
-========  ==================================================================
-mre_top   routed database, GDS merged with the partitions, LEF abstract,
-          Liberty timing model, netlist, SPEF, SDC
-mre_head  routed database, GDS, LEF abstract, Liberty timing model,
-          netlist, SPEF, SDC
-mre_lane  routed database, GDS, LEF abstract, Liberty timing model,
-          netlist, SPEF, SDC (one hardened lane, used four times)
-========  ==================================================================
+=============================================  =================================================
+File                                           Content
+=============================================  =================================================
+``LEVEL.odb``                                  routed database of the layout tool
+``LEVEL.def``, ``LEVEL.v``                     routed layout and netlist, as sign-off read them
+``LEVEL.gds``                                  GDS, merged with the partitions' at the top
+``LEVEL.lef``                                  abstract
+``LEVEL_SS.lib``, ``LEVEL_TT.lib``,            timing model of each corner, each written in a
+``LEVEL_FF.lib``                               session of its own, from the constraints without
+                                               driving cells or derates
+``LEVEL_SS.spef``, ``LEVEL_TT.spef``,          sign-off's parasitics, where its run judged this
+``LEVEL_FF.spef``                              revision's DEF
+``LEVEL_func.sdc``, ``LEVEL_shift.sdc``        the level's constraints of each mode, written with
+                                               the clock tree built
+=============================================  =================================================
 
-Until every level signs off at both clocks, the sign-off state of each
-level and the figures that stand in for it are those of the run records.
+The chip needs only mre_top's files. The partitions' files serve to time
+or rebuild the block inside, and their abstracts, which leave M6 open for
+the top's routes, are for use inside mre_top alone. mre_lane measures
+84.132 x 168.480 um and mre_head 70.200 x 70.200 um, and run 009 lists
+their pins by edge. Sign-off's three SPEF files of a level are equal,
+because ASAP7 has one set of extraction rules, so the corners differ in
+their libraries alone (run 009).
+
+MANIFEST.txt in the revision's folder names every file with its size,
+checksum and origin, the commit of the working tree, and for each level the
+sign-off run, its verdict and whether that run judged exactly the DEF of
+the hand-off. Its first lines say whether every level is signed off in
+that revision. Where sign-off has not judged a level's DEF, the folder has
+no SPEF for it, and the mode SDCs are written on the layout tool's own
+extraction.
+
+Rebuilding a revision
+---------------------
+
+Every target below reads or writes build/. ``make handoff`` reads finished
+results alone: it names each missing input and stops, and it fails if a
+file of the hand-off is missing or of unknown origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Steps
+   * - base (975 ps)
+     - ``make signoff`` builds every level to GDS with its views and signs
+       each off whole in ``build/signoff/LEVEL``. ``make handoff`` then
+       writes build/handoff/975.
+   * - ECO (940 ps)
+     - ``make eco`` runs the timing ECO rounds (lane, head, then the top on
+       their new views, ``ECO_ROUNDS`` of each). Each level's last round is
+       then signed off whole with ``signoff/LEVEL_940.toml`` and the round
+       variables that ``make eco`` passes, with ``--out
+       build/signoff_940/LEVEL``. ``make handoff HANDOFF_REVISION=940
+       HANDOFF_SIGNOFF=build/signoff_940`` then writes build/handoff/940.
+
+The ECO revision keeps the partitions' abstracts of the base revision,
+because the rounds keep every outline and pin. Until every level of a
+revision is signed off, the state of each level and the figures that stand
+in for it are those of the run records.
