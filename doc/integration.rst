@@ -229,7 +229,7 @@ folder for each level. Each level folder contains these files.
 File                                           Content
 =============================================  =================================================
 ``LEVEL.odb``                                  routed database of the layout tool
-``LEVEL.def``, ``LEVEL.v``                     routed layout and netlist, as sign-off read them
+``LEVEL.def``, ``LEVEL.v``                     routed layout as sign-off read it, and its netlist
 ``LEVEL.gds``                                  GDS, merged with the partitions' at the top
 ``LEVEL.lef``                                  abstract
 ``LEVEL_SS.lib``, ``LEVEL_TT.lib``,            timing model of each corner, each written in a
