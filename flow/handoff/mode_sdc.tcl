@@ -6,15 +6,15 @@ set corner $::env(TIMING_CORNER)
 set root [file normalize [file dirname [info script]]/../..]
 set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# Read the corner's libraries, with the sequential cells from the run-time copies in
+# Read the corner's libraries, with the RVT and LVT sequential cells from the run-time copies in
 # LIBERTY_COPIES. The kit's clock gates stop the clock when the enable is held, and the budgets'
-# reference register would then be picked from fewer registers than sign-off picks it from.
+# reference register would then be picked from fewer registers than sign-off picks it from. The
+# ECO rounds hold the clock gates, which are LVT, so SLVT is read as the kit gives it.
 foreach flavour {RVT LVT SLVT} {
   foreach file [lsort [glob -nocomplain $kit/asap7sc7p5t_*_${flavour}_${corner}_nldm_2*.lib*]] {
     if {[string match *SIMPLE*250407* $file]} continue
-    set copy $::env(LIBERTY_COPIES)/[file tail $file]
-    if {[string match *_SEQ_* $file] && [file exists $copy]} {
-      set file $copy
+    if {[string match *_SEQ_* $file] && $flavour ne "SLVT"} {
+      set file $::env(LIBERTY_COPIES)/[file tail $file]
     }
     read_liberty $file
   }
