@@ -8,7 +8,9 @@ again in runs 006 and 007, and the top as routed and signed off in run
 007. The target ran in 26 s on 4 threads and wrote 1.5 GB to
 build/handoff/975. It copies what the flow and sign-off made, and writes
 only the top's abstract and timing views and the mode SDCs of every
-level.
+level. It was repeated at commit d58e4d0, after the SDC script was made to
+stop on a missing run-time copy of the sequential cells, and every file
+kept its checksum.
 
 Each sign-off run had judged exactly the DEF that the hand-off carries,
 and the top's run had read the eight partition views that it carries.
