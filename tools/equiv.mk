@@ -40,3 +40,13 @@ $(addprefix equiv-synth-,$(EQUIV_LEVELS)): equiv-synth-%: $(EQUIV_SYNTH_DIR)/%.v
 # The placed netlist carries the stitched chains: hold scan_en at 0 and take the scan outputs off.
 $(addprefix equiv-place-,$(EQUIV_LEVELS)): equiv-place-%: $(EQUIV_PLACE_DIR)/%/place.v
 	$(call equiv_job,$*,place,$(EQUIV_PLACE_DIR)/$*/place.v,scan_en=0,scan_out)
+
+# The netlist of a timing ECO round towards 940 ps, chains as placed. A round may swap cells to
+# SLVT, so the libraries of every flavour are read.
+EQUIV_ECO_ROUND ?= 1
+.PHONY: $(foreach level,$(EQUIV_LEVELS),equiv-eco-$(level))
+$(addprefix equiv-eco-,$(EQUIV_LEVELS)): equiv-eco-%:
+	$(MAKE) --no-print-directory VT_FLAVOURS="RVT LVT SLVT" equiv-eco-job-$*
+
+$(addprefix equiv-eco-job-,$(EQUIV_LEVELS)): equiv-eco-job-%:
+	$(call equiv_job,$*,eco940_$(EQUIV_ECO_ROUND),build/$*/results/asap7/$*/eco940_$(EQUIV_ECO_ROUND)/6_final.v,scan_en=0,scan_out)
