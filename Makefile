@@ -13,11 +13,12 @@ include scripts/checks.mk
 include eco/eco.mk
 include flow/handoff/handoff.mk
 
-.PHONY: help ci ci-layout ci-checks function early signoff check-floorplan-cases check-global-place-cases docs
+.PHONY: help ci ci-layout ci-checks function early signoff signoff-940 check-floorplan-cases check-global-place-cases docs
 
 help:
 	@echo "make ci                 the checks that run on every landing"
 	@echo "make signoff            every level to GDS, signed off whole, and the own checks"
+	@echo "make signoff-940        the 940 ps revision by ECO rounds, signed off whole, flat and IR checks"
 	@echo "make sim-verilator-all  every testbench run on the RTL"
 	@echo "make place-LEVEL        synthesis and layout of a level through placement"
 	@echo "make report-LEVEL       placed timing, cell counts and flavour shares"
@@ -74,6 +75,22 @@ signoff:
 	$(MAKE) report-final-mre_lane report-final-mre_head report-final-mre_top check-flow-signoff || status=1; \
 	$(MAKE) report-boundary || status=1; \
 	$(MAKE) check-own check-own-cases || status=1; \
+	exit $$status
+
+# The 940 ps revision: the ECO rounds from the frozen 975 ps databases, the rounds' netlists against
+# the RTL, each level signed off whole in turn with its figures recorded, then flat timing and the
+# IR-drop split of that revision.
+SIGNOFF_940 = build/signoff_940
+signoff-940:
+	$(MAKE) eco
+	status=0; \
+	$(MAKE) equiv-eco-mre_lane equiv-eco-mre_head || status=1; \
+	for level in mre_lane mre_head mre_top; do \
+	  $(SIGNOFF) run signoff/$${level}_940.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_940)/$$level || status=1; \
+	done; \
+	CORE_PERIOD=940 $(FLAT_CHECK) --folders scripts/targets/flat_940.folders --work build/checks/flat_940 || status=1; \
+	python3 scripts/check_ir_split.py $(foreach level,mre_lane mre_head mre_top,$(level)=$(SIGNOFF_940)/$(level)) \
+	  || status=1; \
 	exit $$status
 
 docs:
