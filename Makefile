@@ -78,13 +78,13 @@ signoff:
 	exit $$status
 
 # The 940 ps revision: the ECO rounds from the frozen 975 ps databases, the rounds' netlists against
-# the RTL, each level signed off whole in turn with its figures recorded, then flat timing and the
-# IR-drop split of that revision.
+# the RTL and the 4% budget, each level signed off whole in turn with its figures recorded, then flat
+# timing and the IR-drop split of that revision.
 SIGNOFF_940 = build/signoff_940
 signoff-940:
 	$(MAKE) eco
 	status=0; \
-	$(MAKE) equiv-eco-mre_lane equiv-eco-mre_head || status=1; \
+	$(MAKE) equiv-eco-mre_lane equiv-eco-mre_head check-eco-budget || status=1; \
 	for level in mre_lane mre_head mre_top; do \
 	  $(SIGNOFF) run signoff/$${level}_940.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_940)/$$level || status=1; \
 	done; \
