@@ -74,7 +74,8 @@ signoff:
 	done; \
 	$(MAKE) report-final-mre_lane report-final-mre_head report-final-mre_top check-flow-signoff || status=1; \
 	$(MAKE) report-boundary || status=1; \
-	$(MAKE) check-own check-own-cases || status=1; \
+	$(MAKE) -k check-own || status=1; \
+	$(MAKE) -k check-own-cases || status=1; \
 	exit $$status
 
 # The 940 ps revision: the ECO rounds from the frozen 975 ps databases, the rounds' netlists against
