@@ -189,6 +189,18 @@ setup uncertainty, with ideal clocks before the clock tree.
      - n/a
      - `009 handoff 975`_
 
+   * - 010
+     - 8966bae
+     - every level
+     - clean ``make signoff``: SIGNOFF PASS at every level
+     - +5.5, +4.7, +3.9 (lane, head, top)
+     - 0
+     - +4.0, +9.1, +0.9 FF
+     - 0, 271, 129
+     - pass
+     - 3,284, 1,071, 2,117
+     - `010 closure 975`_
+
 .. _001 first placement: 001_first_placement.rst
 .. _002 top scan ports: 002_top_scan_ports.rst
 .. _003 every level placed: 003_every_level_placed.rst
@@ -198,3 +210,4 @@ setup uncertainty, with ideal clocks before the clock tree.
 .. _007 top closed: 007_top_closed.rst
 .. _008 eco measure: 008_eco_measure.rst
 .. _009 handoff 975: 009_handoff_975.rst
+.. _010 closure 975: 010_closure_975.rst

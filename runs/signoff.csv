@@ -1,7 +1,26 @@
 name,figure,value
+mre_head,bench_copy_rate_dr2_alone_lane0_pct,100
+mre_head,bench_copy_rate_dr2_alone_lane1_pct,100
+mre_head,bench_copy_rate_dr2_alone_lane2_pct,100
+mre_head,bench_copy_rate_dr2_alone_lane3_pct,100
+mre_head,bench_copy_rate_dr2_alone_pct,100
+mre_head,bench_copy_rate_dr2_four_lane0_pct,100
+mre_head,bench_copy_rate_dr2_four_lane1_pct,100
+mre_head,bench_copy_rate_dr2_four_lane2_pct,100
+mre_head,bench_copy_rate_dr2_four_lane3_pct,100
 mre_head,bench_copy_rate_dr2_four_pct,100
+mre_head,bench_copy_rate_dr2_two_lane0_pct,100
+mre_head,bench_copy_rate_dr2_two_lane1_pct,100
 mre_head,bench_copy_rate_dr2_two_pct,100
+mre_head,bench_copy_rate_lane0_pct,100
+mre_head,bench_copy_rate_lane1_pct,100
+mre_head,bench_copy_rate_lane2_pct,100
+mre_head,bench_copy_rate_lane3_pct,100
 mre_head,bench_copy_rate_pct,100
+mre_head,bench_copy_rate_random_lane0_pct,100
+mre_head,bench_copy_rate_random_lane1_pct,100
+mre_head,bench_copy_rate_random_lane2_pct,100
+mre_head,bench_copy_rate_random_lane3_pct,100
 mre_head,bench_copy_rate_random_pct,100
 mre_head,bench_cycles,13201
 mre_head,bench_first_copy_cycles,12
@@ -23,9 +42,28 @@ mre_head,setup_slack_ns,0.00472
 mre_head,synth_cells,3573
 mre_head,timed_endpoints,8176
 mre_head,wire_length_um,60729.5
+mre_lane,bench_copy_rate_dr2_alone_lane0_pct,100
+mre_lane,bench_copy_rate_dr2_alone_lane1_pct,100
+mre_lane,bench_copy_rate_dr2_alone_lane2_pct,100
+mre_lane,bench_copy_rate_dr2_alone_lane3_pct,100
+mre_lane,bench_copy_rate_dr2_alone_pct,100
+mre_lane,bench_copy_rate_dr2_four_lane0_pct,100
+mre_lane,bench_copy_rate_dr2_four_lane1_pct,100
+mre_lane,bench_copy_rate_dr2_four_lane2_pct,100
+mre_lane,bench_copy_rate_dr2_four_lane3_pct,100
 mre_lane,bench_copy_rate_dr2_four_pct,100
+mre_lane,bench_copy_rate_dr2_two_lane0_pct,100
+mre_lane,bench_copy_rate_dr2_two_lane1_pct,100
 mre_lane,bench_copy_rate_dr2_two_pct,100
+mre_lane,bench_copy_rate_lane0_pct,100
+mre_lane,bench_copy_rate_lane1_pct,100
+mre_lane,bench_copy_rate_lane2_pct,100
+mre_lane,bench_copy_rate_lane3_pct,100
 mre_lane,bench_copy_rate_pct,100
+mre_lane,bench_copy_rate_random_lane0_pct,100
+mre_lane,bench_copy_rate_random_lane1_pct,100
+mre_lane,bench_copy_rate_random_lane2_pct,100
+mre_lane,bench_copy_rate_random_lane3_pct,100
 mre_lane,bench_copy_rate_random_pct,100
 mre_lane,bench_cycles,13201
 mre_lane,bench_first_copy_cycles,12
@@ -47,9 +85,28 @@ mre_lane,setup_slack_ns,0.005498
 mre_lane,synth_cells,14122
 mre_lane,timed_endpoints,21312
 mre_lane,wire_length_um,150511
+mre_top,bench_copy_rate_dr2_alone_lane0_pct,100
+mre_top,bench_copy_rate_dr2_alone_lane1_pct,100
+mre_top,bench_copy_rate_dr2_alone_lane2_pct,100
+mre_top,bench_copy_rate_dr2_alone_lane3_pct,100
+mre_top,bench_copy_rate_dr2_alone_pct,100
+mre_top,bench_copy_rate_dr2_four_lane0_pct,100
+mre_top,bench_copy_rate_dr2_four_lane1_pct,100
+mre_top,bench_copy_rate_dr2_four_lane2_pct,100
+mre_top,bench_copy_rate_dr2_four_lane3_pct,100
 mre_top,bench_copy_rate_dr2_four_pct,100
+mre_top,bench_copy_rate_dr2_two_lane0_pct,100
+mre_top,bench_copy_rate_dr2_two_lane1_pct,100
 mre_top,bench_copy_rate_dr2_two_pct,100
+mre_top,bench_copy_rate_lane0_pct,100
+mre_top,bench_copy_rate_lane1_pct,100
+mre_top,bench_copy_rate_lane2_pct,100
+mre_top,bench_copy_rate_lane3_pct,100
 mre_top,bench_copy_rate_pct,100
+mre_top,bench_copy_rate_random_lane0_pct,100
+mre_top,bench_copy_rate_random_lane1_pct,100
+mre_top,bench_copy_rate_random_lane2_pct,100
+mre_top,bench_copy_rate_random_lane3_pct,100
 mre_top,bench_copy_rate_random_pct,100
 mre_top,bench_cycles,13201
 mre_top,bench_first_copy_cycles,12
