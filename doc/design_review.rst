@@ -12,9 +12,10 @@ start-up rules. The last row is a case that was raised and is not a fault.
 A row is closed when its test or run has passed, and the run records
 give the figures. The testbench runs named below passed at commit
 0cf50c4 (nine runs of the top-level testbench, ``make
-sim-verilator-all``). The rows that need a routed layout or a whole
-sign-off run (DR7, part of DR8 and DR9, and the last row) stay open until
-those have run.
+sim-verilator-all``), and again in every sign-off bench run since. As of
+run 010, a clean ``make signoff`` at commit 8966bae with SIGNOFF PASS at
+every level, DR1 to DR11 and the last row are closed, and DR12 (flat setup
+into the head) and DR13 (global-route overflow) are open.
 
 .. list-table::
    :header-rows: 1
@@ -180,9 +181,9 @@ those have run.
        synthesis puts the valid last in the count logic, and its budgets
        leave the flat difference (see the specification's partition
        budgets). Not built at commit 8966bae: the rebuilt head moved the
-       top's clock tree (see run 009).
+       top's clock tree (see run 010).
      - With the 34% head, flat timing read +43.9 ps on the head's ingress
-       inputs (run 009, trial layouts), but the top built on it missed
+       inputs (run 010, trial layouts), but the top built on it missed
        sign-off by 20.0 ps on two lane 3 scan inputs. Open.
    * - DR13
      - Global routing of the top overflowed by 129 tracks in the band
@@ -195,8 +196,8 @@ those have run.
        89% of its tracks by the floorplan estimate, above the 85% that
        the router's 0.15 adjustment leaves.
      - Detailed routing completes with no violation at every level (run
-       009). Three floorplan changes at the top did not clear the band
-       (run 009). Open.
+       010). Three floorplan changes at the top did not clear the band
+       (run 010). Open.
    * - none
      - Copy and ready outputs were said to miss their 40% and 50%
        budgets once 500 ps of clock insertion was added.
