@@ -1,6 +1,9 @@
 include = "signoff/mre_lane.limits.toml"
 design = "designs/mre_lane.json"
 
+# The workload runs at the revision's own period, for the power and IR-drop checks.
+power.workload = "test=workload +period_ns=0.94"
+
 [vars]
 # the ECO round under sign-off, a flow variant beside the frozen database
 round = "build/mre_lane/results/asap7/mre_lane/eco940_1"

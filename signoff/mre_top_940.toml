@@ -1,6 +1,9 @@
 include = "signoff/mre_top.limits.toml"
 design = "designs/mre_top.json"
 
+# The workload runs at the revision's own period, for the power and IR-drop checks.
+power.workload = "test=workload +period_ns=0.94"
+
 # axi_clk is core_clk divided by two outside the block, with rising edges aligned
 related_clocks = [["core_clk", "axi_clk"]]
 
