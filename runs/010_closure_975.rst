@@ -182,13 +182,24 @@ changed the top's layout, and none gave a top that passed sign-off.
        245 ps where sign-off reads about 500 ps, so the step could not judge
        them, and it was stopped
 
+   * - as the first, and the SDC sourced again on the extracted routes
+       ahead of the routed repair, so that the budgets count from the
+       routed mean
+     - the flow then read -42 ps (sign-off's miss and laypnr's reading of
+       the output budgets), but sourcing the SDC again also changed the
+       limits that the repair works to: it found 3,250 pins at or over a
+       limit, added 1,381 buffers, and detailed routing began again from
+       164,708 violations. Stopped
+
 In the first trial the top's registers took the clock 25 to 35 ps after
 the partitions' (flat means 497 ps against 462 to 481 ps; run 007: 453
 against 437 to 454), because the top's own tree grew by about 70 ps from
 its estimate to the routed wires. Paths from the top into the partitions
-paid for it. The next attempt is to take the port budgets' reference
-register again on the routed parasitics before the routed repair, as the
-routed report now does, so that the repair sees sign-off's budgets.
+paid for it. The flow's repair could not see it, because its budgets
+still counted from the register that the SDC took after the tree, on
+estimated wires. The next attempt is to set only the port delays again
+against the routed mean before the routed repair, leaving every other
+constraint as the flow has it.
 
 Netlist freeze
 --------------
