@@ -17,7 +17,7 @@ include flow/handoff/handoff.mk
 
 help:
 	@echo "make ci                 the checks that run on every landing"
-	@echo "make signoff            every level to GDS, signed off whole, and the own checks"
+	@echo "make signoff            both revisions: every level to GDS at 975 ps and by ECO at 940 ps, signed off whole, and the own checks"
 	@echo "make signoff-940        the 940 ps revision by ECO rounds, signed off whole, flat and IR checks"
 	@echo "make sim-verilator-all  every testbench run on the RTL"
 	@echo "make place-LEVEL        synthesis and layout of a level through placement"
@@ -63,7 +63,8 @@ ci-checks: check-floorplan-cases check-latency check-latency-case check-xprop ch
 ci: function ci-layout ci-checks
 
 # Every level from the sources to GDS, each signed off whole in turn with its figures recorded,
-# then the flow's routed timing against sign-off's, the partition boundaries and the own checks.
+# then the flow's routed timing against sign-off's, the partition boundaries, the own checks, and
+# the 940 ps revision from these databases.
 SIGNOFF_RECORD ?= --record
 signoff:
 	$(MAKE) final-mre_lane views-mre_lane final-mre_head views-mre_head final-mre_top
@@ -76,6 +77,7 @@ signoff:
 	$(MAKE) report-boundary || status=1; \
 	$(MAKE) -k check-own || status=1; \
 	$(MAKE) -k check-own-cases || status=1; \
+	$(MAKE) signoff-940 || status=1; \
 	exit $$status
 
 # The 940 ps revision: the ECO rounds from the frozen 975 ps databases, the rounds' netlists against
