@@ -190,8 +190,9 @@ def check_level(level, folder, levels, supplies, inputs):
 
 
 def layout(inputs, module):
-    """Checksum of the module's GDS among a report's inputs."""
-    found = [digest for name, digest in inputs.items() if name.endswith(f"/{module}/final.gds")]
+    """Checksum of the module's GDS among a report's inputs: its final.gds, or an ECO round's."""
+    found = [digest for name, digest in inputs.items()
+             if f"/{module}/" in f"/{name}" and name.endswith(".gds") and "/mre_top/" not in f"/{name}"]
     return found[0] if len(found) == 1 else None
 
 
