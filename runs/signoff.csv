@@ -42,6 +42,49 @@ mre_head,setup_slack_ns,0.00472
 mre_head,synth_cells,3573
 mre_head,timed_endpoints,8176
 mre_head,wire_length_um,60729.5
+mre_head_940,bench_copy_rate_dr2_alone_lane0_pct,100
+mre_head_940,bench_copy_rate_dr2_alone_lane1_pct,100
+mre_head_940,bench_copy_rate_dr2_alone_lane2_pct,100
+mre_head_940,bench_copy_rate_dr2_alone_lane3_pct,100
+mre_head_940,bench_copy_rate_dr2_alone_pct,100
+mre_head_940,bench_copy_rate_dr2_four_lane0_pct,100
+mre_head_940,bench_copy_rate_dr2_four_lane1_pct,100
+mre_head_940,bench_copy_rate_dr2_four_lane2_pct,100
+mre_head_940,bench_copy_rate_dr2_four_lane3_pct,100
+mre_head_940,bench_copy_rate_dr2_four_pct,100
+mre_head_940,bench_copy_rate_dr2_two_lane0_pct,100
+mre_head_940,bench_copy_rate_dr2_two_lane1_pct,100
+mre_head_940,bench_copy_rate_dr2_two_pct,100
+mre_head_940,bench_copy_rate_lane0_pct,100
+mre_head_940,bench_copy_rate_lane1_pct,100
+mre_head_940,bench_copy_rate_lane2_pct,100
+mre_head_940,bench_copy_rate_lane3_pct,100
+mre_head_940,bench_copy_rate_pct,100
+mre_head_940,bench_copy_rate_random_lane0_pct,100
+mre_head_940,bench_copy_rate_random_lane1_pct,100
+mre_head_940,bench_copy_rate_random_lane2_pct,100
+mre_head_940,bench_copy_rate_random_lane3_pct,100
+mre_head_940,bench_copy_rate_random_pct,100
+mre_head_940,bench_cycles,13201
+mre_head_940,bench_first_copy_cycles,12
+mre_head_940,bench_intake_rate_dr2_four_pct,100
+mre_head_940,bench_intake_rate_dr2_two_pct,100
+mre_head_940,bench_intake_rate_dr3_pct,100
+mre_head_940,bench_intake_rate_pct,100
+mre_head_940,bench_workload_from_ns,9608
+mre_head_940,bench_workload_to_ns,12533
+mre_head_940,cell_area_um2,1070.87
+mre_head_940,core_area_um2,4482.48
+mre_head_940,die_area_um2,4928.04
+mre_head_940,excepted_endpoints,0
+mre_head_940,exceptions,2
+mre_head_940,hold_slack_ns,0.008264
+mre_head_940,period_ns,0.94
+mre_head_940,power_mw,25.5894
+mre_head_940,setup_slack_ns,0.007671
+mre_head_940,synth_cells,3573
+mre_head_940,timed_endpoints,8176
+mre_head_940,wire_length_um,60728.7
 mre_lane,bench_copy_rate_dr2_alone_lane0_pct,100
 mre_lane,bench_copy_rate_dr2_alone_lane1_pct,100
 mre_lane,bench_copy_rate_dr2_alone_lane2_pct,100
@@ -85,6 +128,49 @@ mre_lane,setup_slack_ns,0.005498
 mre_lane,synth_cells,14122
 mre_lane,timed_endpoints,21312
 mre_lane,wire_length_um,150511
+mre_lane_940,bench_copy_rate_dr2_alone_lane0_pct,100
+mre_lane_940,bench_copy_rate_dr2_alone_lane1_pct,100
+mre_lane_940,bench_copy_rate_dr2_alone_lane2_pct,100
+mre_lane_940,bench_copy_rate_dr2_alone_lane3_pct,100
+mre_lane_940,bench_copy_rate_dr2_alone_pct,100
+mre_lane_940,bench_copy_rate_dr2_four_lane0_pct,100
+mre_lane_940,bench_copy_rate_dr2_four_lane1_pct,100
+mre_lane_940,bench_copy_rate_dr2_four_lane2_pct,100
+mre_lane_940,bench_copy_rate_dr2_four_lane3_pct,100
+mre_lane_940,bench_copy_rate_dr2_four_pct,100
+mre_lane_940,bench_copy_rate_dr2_two_lane0_pct,100
+mre_lane_940,bench_copy_rate_dr2_two_lane1_pct,100
+mre_lane_940,bench_copy_rate_dr2_two_pct,100
+mre_lane_940,bench_copy_rate_lane0_pct,100
+mre_lane_940,bench_copy_rate_lane1_pct,100
+mre_lane_940,bench_copy_rate_lane2_pct,100
+mre_lane_940,bench_copy_rate_lane3_pct,100
+mre_lane_940,bench_copy_rate_pct,100
+mre_lane_940,bench_copy_rate_random_lane0_pct,100
+mre_lane_940,bench_copy_rate_random_lane1_pct,100
+mre_lane_940,bench_copy_rate_random_lane2_pct,100
+mre_lane_940,bench_copy_rate_random_lane3_pct,100
+mre_lane_940,bench_copy_rate_random_pct,100
+mre_lane_940,bench_cycles,13201
+mre_lane_940,bench_first_copy_cycles,12
+mre_lane_940,bench_intake_rate_dr2_four_pct,100
+mre_lane_940,bench_intake_rate_dr2_two_pct,100
+mre_lane_940,bench_intake_rate_dr3_pct,100
+mre_lane_940,bench_intake_rate_pct,100
+mre_lane_940,bench_workload_from_ns,9608
+mre_lane_940,bench_workload_to_ns,12533
+mre_lane_940,cell_area_um2,3284.35
+mre_lane_940,core_area_um2,13456.5
+mre_lane_940,die_area_um2,14174.6
+mre_lane_940,excepted_endpoints,0
+mre_lane_940,exceptions,2
+mre_lane_940,hold_slack_ns,0.002627
+mre_lane_940,period_ns,0.94
+mre_lane_940,power_mw,43.3404
+mre_lane_940,setup_slack_ns,0.001633
+mre_lane_940,synth_cells,14122
+mre_lane_940,timed_endpoints,21312
+mre_lane_940,wire_length_um,150426
 mre_top,bench_copy_rate_dr2_alone_lane0_pct,100
 mre_top,bench_copy_rate_dr2_alone_lane1_pct,100
 mre_top,bench_copy_rate_dr2_alone_lane2_pct,100
@@ -128,3 +214,46 @@ mre_top,setup_slack_ns,0.003939
 mre_top,synth_cells,5517
 mre_top,timed_endpoints,13272
 mre_top,wire_length_um,502733
+mre_top_940,bench_copy_rate_dr2_alone_lane0_pct,100
+mre_top_940,bench_copy_rate_dr2_alone_lane1_pct,100
+mre_top_940,bench_copy_rate_dr2_alone_lane2_pct,100
+mre_top_940,bench_copy_rate_dr2_alone_lane3_pct,100
+mre_top_940,bench_copy_rate_dr2_alone_pct,100
+mre_top_940,bench_copy_rate_dr2_four_lane0_pct,100
+mre_top_940,bench_copy_rate_dr2_four_lane1_pct,100
+mre_top_940,bench_copy_rate_dr2_four_lane2_pct,100
+mre_top_940,bench_copy_rate_dr2_four_lane3_pct,100
+mre_top_940,bench_copy_rate_dr2_four_pct,100
+mre_top_940,bench_copy_rate_dr2_two_lane0_pct,100
+mre_top_940,bench_copy_rate_dr2_two_lane1_pct,100
+mre_top_940,bench_copy_rate_dr2_two_pct,100
+mre_top_940,bench_copy_rate_lane0_pct,100
+mre_top_940,bench_copy_rate_lane1_pct,100
+mre_top_940,bench_copy_rate_lane2_pct,100
+mre_top_940,bench_copy_rate_lane3_pct,100
+mre_top_940,bench_copy_rate_pct,100
+mre_top_940,bench_copy_rate_random_lane0_pct,100
+mre_top_940,bench_copy_rate_random_lane1_pct,100
+mre_top_940,bench_copy_rate_random_lane2_pct,100
+mre_top_940,bench_copy_rate_random_lane3_pct,100
+mre_top_940,bench_copy_rate_random_pct,100
+mre_top_940,bench_cycles,13201
+mre_top_940,bench_first_copy_cycles,12
+mre_top_940,bench_intake_rate_dr2_four_pct,100
+mre_top_940,bench_intake_rate_dr2_two_pct,100
+mre_top_940,bench_intake_rate_dr3_pct,100
+mre_top_940,bench_intake_rate_pct,100
+mre_top_940,bench_workload_from_ns,9608
+mre_top_940,bench_workload_to_ns,12533
+mre_top_940,cell_area_um2,2117.22
+mre_top_940,core_area_um2,102951
+mre_top_940,die_area_um2,104285
+mre_top_940,excepted_endpoints,0
+mre_top_940,exceptions,2
+mre_top_940,hold_slack_ns,0.000899
+mre_top_940,period_ns,0.94
+mre_top_940,power_mw,203.47
+mre_top_940,setup_slack_ns,0.000717
+mre_top_940,synth_cells,5517
+mre_top_940,timed_endpoints,13272
+mre_top_940,wire_length_um,502507

@@ -6,7 +6,8 @@
 HANDOFF_REVISION ?= 975
 HANDOFF_HOME ?= build/handoff/$(HANDOFF_REVISION)
 HANDOFF_WORK = $(HANDOFF_HOME)/work
-HANDOFF_SIGNOFF ?= build/signoff
+# sign-off runs of the revision, as make signoff and make signoff-940 write them
+HANDOFF_SIGNOFF ?= $(if $(filter 940,$(HANDOFF_REVISION)),build/signoff_940,build/signoff)
 HANDOFF_LEVELS = $(PARTITIONS) mre_top
 HANDOFF_MODES = func shift
 
