@@ -201,6 +201,18 @@ setup uncertainty, with ideal clocks before the clock tree.
      - 3,284, 1,071, 2,117
      - `010 closure 975`_
 
+   * - 011
+     - 8966bae, 614ed5f
+     - every level
+     - ECO round 1 at 940 ps: SIGNOFF PASS at every level
+     - +1.6, +7.7, +0.7 (lane, head, top)
+     - 0
+     - +2.6, +8.3, +0.9 FF
+     - n/a
+     - pass
+     - 2, 30, 162 cells changed
+     - `011 eco 940`_
+
 .. _001 first placement: 001_first_placement.rst
 .. _002 top scan ports: 002_top_scan_ports.rst
 .. _003 every level placed: 003_every_level_placed.rst
@@ -211,3 +223,4 @@ setup uncertainty, with ideal clocks before the clock tree.
 .. _008 eco measure: 008_eco_measure.rst
 .. _009 handoff 975: 009_handoff_975.rst
 .. _010 closure 975: 010_closure_975.rst
+.. _011 eco 940: 011_eco_940.rst
