@@ -274,14 +274,15 @@ file of the hand-off is missing or of unknown origin.
        each off whole in ``build/signoff/LEVEL``. ``make handoff`` then
        writes build/handoff/975.
    * - ECO (940 ps)
-     - ``make eco`` runs the timing ECO rounds (lane, head, then the top on
-       their new views, ``ECO_ROUNDS`` of each). Each level's last round is
-       then signed off whole with ``signoff/LEVEL_940.toml`` and the round
-       variables that ``make eco`` passes, with ``--out
-       build/signoff_940/LEVEL``. ``make handoff HANDOFF_REVISION=940
-       HANDOFF_SIGNOFF=build/signoff_940`` then writes build/handoff/940.
+     - ``make signoff-940``, which ``make signoff`` runs last, takes the
+       timing ECO rounds (``make eco``: lane, head, then the top on their
+       new views, ``ECO_ROUNDS`` of each) from the base revision's
+       databases, checks their netlists against the RTL and their changes
+       against the 4% budget, and signs each level's last round off whole
+       with ``signoff/LEVEL_940.toml`` in ``build/signoff_940/LEVEL``.
+       ``make handoff HANDOFF_REVISION=940`` then writes build/handoff/940.
 
 The ECO revision keeps the partitions' abstracts of the base revision,
-because the rounds keep every outline and pin. Until every level of a
-revision is signed off, the state of each level and the figures that stand
-in for it are those of the run records.
+because the rounds keep every outline and pin. Both revisions are signed
+off at every level: the base revision in run 010 and the ECO revision in
+run 011, and ``make handoff`` wrote both from those runs.

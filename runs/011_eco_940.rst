@@ -106,6 +106,17 @@ since the head's round swapped its cells. The IR split passed, worst sum
 1.75% (VDD at the head, 1.36% + 0.39%), after the check was made to pair
 an ECO round's GDS with the top's (commit d91e020).
 
+Hand-off
+--------
+
+``make handoff`` and ``make handoff HANDOFF_REVISION=940`` then wrote both
+revisions from these runs at commit 4cda89c, with a clean working tree, to
+build/handoff/975 and build/handoff/940. Both manifests read "Signed off:
+every level", each level's sign-off run having judged exactly the DEF that
+the hand-off carries; the 940 ps one carries the rounds' databases, GDS,
+netlists and timing views, the top's views written at 940 ps, and
+sign-off's parasitics of the 940 ps runs.
+
 Not run or unmet
 ----------------
 
