@@ -93,7 +93,7 @@ mre_top    3.77 / 3.94      0.96 / 0.91      0.17 ps
 
 Flow and sign-off in ps. Before the change the top's report read
 -20.4 ps for sign-off's +3.9 ps, because the SDC's port budgets took their
-reference register on wires with no parasitics, and laypnr's timer reads
+reference register on wires with no parasitics, and the layout tool's timer reads
 an output budget against the early arrival of that register. The head's
 1.35 ps is the two timers picking different registers, 0.05 ps apart in
 mean arrival, as the reference.
@@ -185,7 +185,7 @@ changed the top's layout, and none gave a top that passed sign-off.
    * - as the first, and the SDC sourced again on the extracted routes
        ahead of the routed repair, so that the budgets count from the
        routed mean
-     - the flow then read -42 ps (sign-off's miss and laypnr's reading of
+     - the flow then read -42 ps (sign-off's miss and the layout tool's reading of
        the output budgets), but sourcing the SDC again also changed the
        limits that the repair works to: it found 3,250 pins at or over a
        limit, added 1,381 buffers, and detailed routing began again from

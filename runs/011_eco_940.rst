@@ -35,13 +35,13 @@ Rounds
      - 2 resized
      - -0.5 ps, +1.6 ps
      - +2.6 ps
-     - equivalent (eqcheck, 14 s)
+     - equivalent (equivalence checker, 14 s)
    * - mre_head
      - 5,945, 237
      - 30 swapped RVT to LVT
      - -2.6 ps, +7.7 ps
      - +8.3 ps
-     - equivalent (eqcheck, 1 s)
+     - equivalent (equivalence checker, 1 s)
    * - mre_top
      - 15,145, 605
      - 162 swapped (22 RVT to LVT, 144 LVT to SLVT)
@@ -120,7 +120,7 @@ sign-off's parasitics of the 940 ps runs.
 Not run or unmet
 ----------------
 
-- eqcheck was not run on the top's ECO netlist, whose partitions are
+- The equivalence checker was not run on the top's ECO netlist, whose partitions are
   black boxes for it; sign-off's own equivalence check ran in its whole run.
 - One round per level; the top's setup margin of +0.7 ps and the lane's
   +1.6 ps are thin.
