@@ -60,9 +60,9 @@ endef
 
 # Slow, typical and fast views of a partition's round, one corner a session
 define eco_views
-$(foreach corner,fast typical slow,$(call pnr_script,eco/views.tcl,ECO_LEVEL=$(1) ECO_VIEW_CORNER=$(corner) \
-  CORE_PERIOD=$(ECO_PERIOD) ECO_DB=$(call eco_results,$(1),$(2))/6_final.odb \
-  ECO_VIEWS=$(call eco_results,$(1),$(2))/views) > $(call eco_results,$(1),$(2))/views_$(corner).log 2>&1 \
+$(foreach corner,fast typical slow,$(call pnr_script,flow/common/views.tcl,LEVEL=$(1) VIEW_CORNER=$(corner) \
+  CORE_PERIOD=$(ECO_PERIOD) FINAL_DB=$(call eco_results,$(1),$(2))/6_final.odb VIEW_TIMING_ONLY=1 \
+  VIEW_DIR=$(abspath $(call eco_results,$(1),$(2))/views)) > $(call eco_results,$(1),$(2))/views_$(corner).log 2>&1 \
   || { tail -20 $(call eco_results,$(1),$(2))/views_$(corner).log; exit 1; }
 )
 endef

@@ -56,7 +56,10 @@ read_spef $views/${level}_$corner.spef
 # The model carries no source latency; the top adds its own trunk.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
-if {$corner eq "slow"} {
+
+# An ECO round (VIEW_TIMING_ONLY) keeps the frozen pins and outline, so the abstract of its start
+# database still serves.
+if {$corner eq "slow" && ![info exists ::env(VIEW_TIMING_ONLY)]} {
   write_abstract_lef -bloat_occupied_layers $views/$level.abstract.lef
   write_verilog $views/$level.v
 
