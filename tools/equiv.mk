@@ -17,6 +17,11 @@ EQUIV_SRAMS_mre_lane = fakeram_256x64 fakeram7_128x64
 EQUIV_SRAMS_mre_head = fakeram7_256x34
 EQUIV_CLOCKS_mre_lane = core_clk
 EQUIV_CLOCKS_mre_head = core_clk
+EQUIV_CLOCKS_mre_top = core_clk axi_clk
+
+# The top's netlists hold the hardened partitions as cells without contents, so the reference
+# boxes them too.
+EQUIV_BOXES_mre_top = mre_head mre_lane
 
 # Run one job: level $(1), kind $(2), netlist $(3), held inputs $(4), ports taken off both sides $(5).
 define equiv_job
@@ -24,10 +29,10 @@ mkdir -p build/equiv
 env EQUIV_DIR=$(EQUIV_DIR) EQUIV_MODE=$(EQUIV_MODE) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL=$(EQUIV_WALL) \
   VT_FLAVOURS="$(VT_FLAVOURS)" FLOW_HOME=$(FLOW_HOME) SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) \
   bash tools/equiv/run_job.sh $(1) $(2) $(3) $(EQUIV_SYNTH_DIR)/$(1).stages \
-  "$(EQUIV_SRAMS_$(1))" "$(EQUIV_CLOCKS_$(1))" "$(4)" "$(5)"
+  "$(EQUIV_SRAMS_$(1))" "$(EQUIV_CLOCKS_$(1))" "$(4)" "$(5)" "$(EQUIV_BOXES_$(1))"
 endef
 
-EQUIV_LEVELS = mre_lane mre_head
+EQUIV_LEVELS = mre_lane mre_head mre_top
 
 .PHONY: $(foreach level,$(EQUIV_LEVELS),equiv-$(level) equiv-synth-$(level) equiv-place-$(level))
 

@@ -3,8 +3,8 @@
 set -u
 
 # Arguments: level, kind of netlist, netlist, synthesis stages, SRAMs, clocks, held inputs
-# (name=value) and output ports taken off both sides. EQUIV_DIR must be a real folder, because the
-# checker refuses a path through a symbolic link.
+# (name=value), output ports taken off both sides and modules boxed in the reference. EQUIV_DIR
+# must be a real folder, because the checker refuses a path through a symbolic link.
 level=$1
 kind=$2
 netlist=$3
@@ -13,6 +13,7 @@ srams=$5
 clocks=$6
 constants=$7
 removed=$8
+boxes=${9:-}
 
 mode=${EQUIV_MODE:-settled}
 work=$EQUIV_DIR/$level/$kind
@@ -56,13 +57,16 @@ while read -r pattern; do
 done < "flow/$level/rtl.f"
 
 # Write the reference, without the ports that the netlist's copy loses.
-echo "equiv: reference from ${#sources[@]} files"
+echo "equiv: reference from ${#sources[@]} files${boxes:+, boxes $boxes}"
 reference_args=(ref --top "$level" -o "$work/in/ref.v" --findings "$work/in/ref.findings")
 for library in "${libraries[@]}"; do
   reference_args+=(--lib "$library")
 done
 for port in $removed; do
   reference_args+=(--remove-port "$port")
+done
+for module in $boxes; do
+  reference_args+=(--blackbox "$module")
 done
 if ! "${SYNTH_EXE:-gatesyn}" "${reference_args[@]}" "${sources[@]}" > "$work/ref.log" 2>&1; then
   tail -20 "$work/ref.log"
