@@ -87,7 +87,7 @@ SIGNOFF_940 = build/signoff_940
 signoff-940:
 	$(MAKE) eco
 	status=0; \
-	$(MAKE) equiv-eco-mre_lane equiv-eco-mre_head check-eco-budget || status=1; \
+	$(MAKE) equiv-eco-mre_lane equiv-eco-mre_head equiv-eco-mre_top check-eco-budget || status=1; \
 	for level in mre_lane mre_head mre_top; do \
 	  $(SIGNOFF) run signoff/$${level}_940.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_940)/$$level || status=1; \
 	done; \
