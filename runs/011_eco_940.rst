@@ -47,7 +47,8 @@ Rounds
      - 162 swapped (22 RVT to LVT, 144 LVT to SLVT)
      - -24.5 ps, +0.7 ps
      - +0.9 ps
-     - sign-off's equiv check in the whole run
+     - sign-off's equiv check in the whole run; equivalence checker
+       afterwards (commit 47a5bae)
 
 No cell was added, removed or moved; ``make check-eco-budget`` passed on
 sign-off's frozen figures. SLVT stands at 0% in the partitions and 0.95% of
@@ -120,7 +121,9 @@ sign-off's parasitics of the 940 ps runs.
 Not run or unmet
 ----------------
 
-- The equivalence checker was not run on the top's ECO netlist, whose partitions are
-  black boxes for it; sign-off's own equivalence check ran in its whole run.
+- The equivalence checker was not run on the top's ECO netlist in this run; sign-off's
+  own equivalence check ran in its whole run. Once the checker's reference boxed the
+  partitions (commit 47a5bae), ``make equiv-eco-mre_top`` proved this run's netlist of the
+  top equivalent to the RTL in 6 s, comparing 209 outputs and 2,075 partition pins.
 - One round per level; the top's setup margin of +0.7 ps and the lane's
   +1.6 ps are thin.
