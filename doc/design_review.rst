@@ -13,9 +13,10 @@ A row is closed when its test or run has passed, and the run records
 give the figures. The testbench runs named below passed at commit
 0cf50c4 (nine runs of the top-level testbench, ``make
 sim-verilator-all``), and again in every sign-off bench run since. As of
-run 010, a clean ``make signoff`` at commit 8966bae with SIGNOFF PASS at
-every level, DR1 to DR11 and the last row are closed, and DR12 (flat setup
-into the head) and DR13 (global-route overflow) are open.
+run 012, the clean ``make signoff`` of release 1.0 at commit 843396d with
+SIGNOFF PASS at every level of both revisions, DR1 to DR11 and the last
+row are closed, and DR12 (flat setup into the head at 975 ps) and DR13
+(global-route overflow) are open.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +185,10 @@ into the head) and DR13 (global-route overflow) are open.
        top's clock tree (see run 010).
      - With the 34% head, flat timing read +43.9 ps on the head's ingress
        inputs (run 010, trial layouts), but the top built on it missed
-       sign-off by 20.0 ps on two lane 3 scan inputs. Open.
+       sign-off by 20.0 ps on two lane 3 scan inputs. Open at 975 ps
+       (run 012, -15.3 ps). The 940 ps revision passes flat timing
+       (+0.7 ps, run 012), because its head round swapped the path's
+       cells to LVT.
    * - DR13
      - Global routing of the top overflowed by 129 tracks in the band
        above the head at lane 1's east edge, and the head by 271 tracks

@@ -283,6 +283,9 @@ file of the hand-off is missing or of unknown origin.
        ``make handoff HANDOFF_REVISION=940`` then writes build/handoff/940.
 
 The ECO revision keeps the partitions' abstracts of the base revision,
-because the rounds keep every outline and pin. Both revisions are signed
-off at every level: the base revision in run 010 and the ECO revision in
-run 011, and ``make handoff`` wrote both from those runs.
+because the rounds keep every outline and pin. Release 1.0 is commit
+843396d. Its ``make signoff`` from a clean checkout gave SIGNOFF PASS at
+every level of both revisions, and ``make handoff`` wrote both from that
+run (run 012). The ECO revision is signed off. The base revision misses
+flat setup through the hierarchy by 15.3 ps on ``ing0_valid`` into the
+head, which sign-off at the top does not see, so it is not signed off.

@@ -213,6 +213,19 @@ setup uncertainty, with ideal clocks before the clock tree.
      - 2, 30, 162 cells changed
      - `011 eco 940`_
 
+   * - 012
+     - 843396d
+     - every level
+     - release 1.0: clean ``make signoff`` of both revisions, SIGNOFF PASS
+       at every level; flat setup at 975 ps -15.3
+     - 975: +5.5, +4.7, +3.9; 940: +1.6, +7.7, +0.7
+     - 0
+     - 975: +4.0, +9.1, +0.9 FF; 940: +2.6, +8.3, +0.9 FF
+     - 0, 271, 129
+     - pass
+     - 2, 30, 162 cells changed at 940
+     - `012 release 1.0`_
+
 .. _001 first placement: 001_first_placement.rst
 .. _002 top scan ports: 002_top_scan_ports.rst
 .. _003 every level placed: 003_every_level_placed.rst
@@ -224,3 +237,4 @@ setup uncertainty, with ideal clocks before the clock tree.
 .. _009 handoff 975: 009_handoff_975.rst
 .. _010 closure 975: 010_closure_975.rst
 .. _011 eco 940: 011_eco_940.rst
+.. _012 release 1.0: 012_release_1_0.rst
