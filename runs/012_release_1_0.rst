@@ -106,6 +106,27 @@ Both manifests name commit 843396d with no uncommitted changes and read
 that the hand-off carries. That line speaks of sign-off runs alone. The
 975 ps revision's flat miss stands in the README and in signoff/pending.
 
+Release bars
+------------
+
+After ``make signoff``, sign-off ran once more for every level of both
+revisions with its release bars (``signoff run signoff/LEVEL.toml
+--release`` and ``signoff/LEVEL_940.toml --release``, each whole, one at a
+time, in the same build). These add the record check, which compares
+every figure with runs/signoff.csv, and leave nothing open. Every run gave
+SIGNOFF PASS:
+
+=========  ===============================  ===============================
+Level      975 ps                           940 ps
+=========  ===============================  ===============================
+mre_lane   29 checks, 8 min                 30 checks, 10 min
+mre_head   29 checks, 2 min                 30 checks, 3 min
+mre_top    30 checks, 37 min                31 checks, 35 min
+=========  ===============================  ===============================
+
+Sign-off does not read the project's flat timing check, so the 975 ps
+revision passes the release bars and still misses that check.
+
 Mutants
 -------
 
@@ -126,5 +147,5 @@ Not run or unmet
   in run 010, did not close it.
 - Global-route overflow of the head (271 tracks) and the top (129), which
   detailed routing clears (DR13).
-- ``make signoff`` does not run sign-off with its release bars
-  (``--release``).
+- ``make signoff`` does not run sign-off with its release bars; the
+  release runs above were started by hand with the commands given.
