@@ -13,7 +13,8 @@ of each level at 940 ps with ``--record``, flat timing and the IR split at
 HANDOFF_REVISION=940`` then wrote both hand-offs from these results in one
 minute.
 
-Every sign-off run gave SIGNOFF PASS. ``make signoff`` ended with exit
+Every whole sign-off run gave SIGNOFF PASS, and the rounds' own runs of
+sign-off's frozen and timing checks passed. ``make signoff`` ended with exit
 status 2 on one own check alone, flat setup through the hierarchy at
 975 ps, -15.3 ps on ``ing0_valid`` into the head, as in run 010. The
 975 ps revision is therefore not signed off. The 940 ps revision is, with
@@ -22,6 +23,7 @@ every own check passing.
 Each level's routed DEF at 975 ps came out byte for byte as in run 010,
 and ``--record`` left runs/signoff.csv unchanged at every level of both
 revisions, so every sign-off figure equals those of runs 010 and 011.
+The top's round netlist came out byte for byte as run 011's.
 
 Results
 -------
