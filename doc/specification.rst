@@ -50,12 +50,13 @@ The RTL is frozen at commit 5b83ce5. From then on an RTL change needs a
 reason from a sign-off report, a review finding or a failing test. The
 netlist of the 975 ps revision is frozen at commit 8966bae, whose ``make
 signoff`` from a clean checkout gave SIGNOFF PASS at every level (run 010).
-Release 1.0 is commit 843396d, whose ``make signoff`` rebuilt and judged
-both revisions (run 012). The routed databases that it rebuilds are the start of every timing ECO
+The routed databases that it rebuilds are the start of every timing ECO
 round towards 940 ps, which may size, swap flavours, buffer and move cells
 but keeps the ports, logic, pins, outlines, macros, power grid and clock
-tree. The levels as routed at 975 ps are given below. Utilization counts cells, tap
-cells and macros over the core, as sign-off measures it.
+tree. Release 1.0 is commit 843396d, whose ``make signoff`` rebuilt and
+judged both revisions (run 012). The levels as routed at 975 ps are given
+below. Utilization counts cells, tap cells and macros over the core, as
+sign-off measures it.
 
 ========  ================  ==========  ============  ===========
 Level     Die (um)          Area (um2)  Cells routed  Utilization
