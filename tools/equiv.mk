@@ -46,12 +46,14 @@ $(addprefix equiv-synth-,$(EQUIV_LEVELS)): equiv-synth-%: $(EQUIV_SYNTH_DIR)/%.v
 $(addprefix equiv-place-,$(EQUIV_LEVELS)): equiv-place-%: $(EQUIV_PLACE_DIR)/%/place.v
 	$(call equiv_job,$*,place,$(EQUIV_PLACE_DIR)/$*/place.v,scan_en=0,scan_out)
 
-# The netlist of a timing ECO round towards 940 ps, chains as placed. A round may swap cells to
-# SLVT, so the libraries of every flavour are read.
+# The netlist of a timing ECO round, chains as placed: round EQUIV_ECO_ROUND towards 940 ps, or
+# the variant that EQUIV_ECO_VARIANT names (eco975_1, the head's round at 975 ps). A round may
+# swap cells to SLVT, so the libraries of every flavour are read.
 EQUIV_ECO_ROUND ?= 1
+EQUIV_ECO_VARIANT ?= eco940_$(EQUIV_ECO_ROUND)
 .PHONY: $(foreach level,$(EQUIV_LEVELS),equiv-eco-$(level))
 $(addprefix equiv-eco-,$(EQUIV_LEVELS)): equiv-eco-%:
 	$(MAKE) --no-print-directory VT_FLAVOURS="RVT LVT SLVT" equiv-eco-job-$*
 
 $(addprefix equiv-eco-job-,$(EQUIV_LEVELS)): equiv-eco-job-%:
-	$(call equiv_job,$*,eco940_$(EQUIV_ECO_ROUND),build/$*/results/asap7/$*/eco940_$(EQUIV_ECO_ROUND)/6_final.v,scan_en=0,scan_out)
+	$(call equiv_job,$*,$(EQUIV_ECO_VARIANT),build/$*/results/asap7/$*/$(EQUIV_ECO_VARIANT)/6_final.v,scan_en=0,scan_out)
