@@ -81,14 +81,15 @@ def missing_inputs(folders):
     return problems
 
 
-def run_corner(corner, folders, work, reference):
+def run_corner(corner, folders, work, reference, paths_from=()):
     result = f"{work}/{corner}.txt"
     log = f"{work}/{corner}.log"
     if os.path.exists(result):
         os.remove(result)
     command = shlex.split(os.environ["FLAT_STA"]) + ["scripts/flat_timing.tcl"]
     environment = dict(os.environ, FLAT_CORNER=corner, FLAT_RESULT=result, FLAT_REFERENCE=reference,
-                       FLAT_TOP=folders["mre_top"], FLAT_HEAD=folders["mre_head"], FLAT_LANE=folders["mre_lane"])
+                       FLAT_TOP=folders["mre_top"], FLAT_HEAD=folders["mre_head"], FLAT_LANE=folders["mre_lane"],
+                       FLAT_PATHS_FROM=" ".join(paths_from), FLAT_PATHS=f"{work}/{corner}_paths.txt")
     limit = int(os.environ.get("CHECK_TIMEOUT", "1800"))
     say(f"{corner}: timing the flat design, log {log}")
     start = time.time()
@@ -170,6 +171,8 @@ def main():
     parser.add_argument("--folders", help="file of 'level folder' lines, instead of build/signoff")
     parser.add_argument("--work", default="build/checks/flat")
     parser.add_argument("--reference", default="top", choices=("top", "all"))
+    parser.add_argument("--paths-from", nargs="+", default=(), metavar="PORT",
+                        help="also write the worst paths from these ports, stage by stage")
     parser.add_argument("--expect-miss", nargs="+", metavar="WORD",
                         help="bad-input case: pass only if the check fails with these words in its misses")
     arguments = parser.parse_args()
@@ -197,7 +200,7 @@ def main():
     if not problems:
         os.makedirs(arguments.work, exist_ok=True)
         for corner in CORNERS:
-            result, problem = run_corner(corner, folders, arguments.work, arguments.reference)
+            result, problem = run_corner(corner, folders, arguments.work, arguments.reference, arguments.paths_from)
             if problem:
                 problems.append(problem)
                 continue

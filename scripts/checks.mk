@@ -79,6 +79,12 @@ check-flat-case:
 	  --expect-miss "missing input" || status=1; \
 	exit $$status
 
+# the worst paths from the ingress valid inputs through the hierarchy, stage by stage
+.PHONY: report-flat-paths
+FLAT_PATH_PORTS ?= ing0_valid ing1_valid ing2_valid ing3_valid
+report-flat-paths:
+	$(FLAT_CHECK) --work build/checks/flat_paths --paths-from $(FLAT_PATH_PORTS)
+
 # The flow's routed setup and hold WNS of every level, mode and corner against sign-off's, within
 # 3 ps. It reads the reports of report-final-LEVEL and of the whole sign-off runs, and starts
 # neither, so run those first.

@@ -161,6 +161,25 @@ foreach {side check} {max setup min hold} {
   }
 }
 
+# Write the worst paths from the named ports stage by stage, setup at SS and hold at both corners.
+if {[info exists ::env(FLAT_PATHS_FROM)] && $::env(FLAT_PATHS_FROM) ne ""} {
+  set paths [open $::env(FLAT_PATHS) w]
+  set sides [expr {$corner eq "SS" ? {max min} : {min}}]
+  foreach port $::env(FLAT_PATHS_FROM) {
+    if {![llength [get_ports -quiet $port]]} {
+      error "no port $port to report paths from"
+    }
+    foreach side $sides {
+      with_output_to_variable text [list report_checks -path_delay $side -from [get_ports $port] \
+        -format full_clock_expanded -fields {fanout cap slew input_pin} -digits 1]
+      puts $paths "corner $corner $side from $port"
+      puts $paths $text
+    }
+  }
+  close $paths
+  say "paths from $::env(FLAT_PATHS_FROM) written to $::env(FLAT_PATHS)"
+}
+
 # late arrival of core_clk's rise at every register clock pin
 set arrivals {}
 set unreached 0
