@@ -17,7 +17,8 @@ include flow/handoff/handoff.mk
 
 help:
 	@echo "make ci                 the checks that run on every landing"
-	@echo "make signoff            both revisions: every level to GDS at 975 ps and by ECO at 940 ps, signed off whole, and the own checks"
+	@echo "make signoff            both revisions: every level to GDS at 975 ps with the head's round, and by ECO at 940 ps,"
+	@echo "                        signed off whole, and the own checks"
 	@echo "make signoff-940        the 940 ps revision by ECO rounds, signed off whole, flat and IR checks"
 	@echo "make sim-verilator-all  every testbench run on the RTL"
 	@echo "make place-LEVEL        synthesis and layout of a level through placement"
@@ -25,6 +26,7 @@ help:
 	@echo "make early              early sign-off of every level"
 	@echo "make check-floorplan-LEVEL  floorplan and scan targets of a placed level"
 	@echo "make eco-measure-LEVEL  routed timing of a level at 940 ps"
+	@echo "make eco-975            the head's timing round at 975 ps, and the top's GDS with it"
 	@echo "make eco                timing ECO rounds towards 940 ps, lane, head, then top"
 	@echo "make handoff            every level's views for integration in build/handoff/975"
 	@echo "                        (HANDOFF_REVISION=940 from the last ECO rounds)"
@@ -62,17 +64,19 @@ ci-checks: check-floorplan-cases check-latency check-latency-case check-xprop ch
 
 ci: function ci-layout ci-checks
 
-# Every level from the sources to GDS, each signed off whole in turn with its figures recorded,
-# then the flow's routed timing against sign-off's, the partition boundaries, the own checks, and
-# the 940 ps revision from these databases.
+# Every level from the sources to GDS, the head's timing round at 975 ps, each level signed off
+# whole in turn with its figures recorded, then the flow's routed timing against sign-off's, the
+# partition boundaries, the own checks, and the 940 ps revision from these databases.
 SIGNOFF_RECORD ?= --record
 signoff:
 	$(MAKE) final-mre_lane views-mre_lane final-mre_head views-mre_head final-mre_top
+	$(MAKE) eco-975
 	$(MAKE) place-mre_lane place-mre_head place-mre_top report-mre_lane report-mre_head report-mre_top
 	status=0; \
 	for level in mre_lane mre_head mre_top; do \
 	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_RECORD) --out build/signoff/$$level || status=1; \
 	done; \
+	$(MAKE) equiv-eco-mre_head EQUIV_ECO_VARIANT=eco975_1 || status=1; \
 	$(MAKE) report-final-mre_lane report-final-mre_head report-final-mre_top check-flow-signoff || status=1; \
 	$(MAKE) report-boundary || status=1; \
 	$(MAKE) -k check-own || status=1; \

@@ -1,11 +1,12 @@
-# Timing ECO rounds for the 940 ps grade
+# Timing ECO rounds of both revisions
 
 include tools/eco.mk
 
-# Each round starts from the routed database of the round before it, the first from the frozen
-# 975 ps database (base), and writes a flow variant of its own beside base, so that base stays as
-# the flow built it. ECO_HOME=build/eco_trial runs the rounds on a copy.
-ECO_PERIOD = 940
+# Each round starts from the routed database of the round before it and writes a flow variant of
+# its own beside base, so that base stays as the flow built it. At 975 ps the head takes one round
+# on the flow's database. At 940 ps the first round of the head starts from that round, and those
+# of the lane and the top from the flow's databases. ECO_HOME=build/eco_trial runs them on a copy.
+ECO_PERIOD ?= 940
 ECO_HOME ?= build
 ECO_ROUNDS ?= 1
 ECO_LANE_ROUND ?= $(ECO_ROUNDS)
@@ -14,17 +15,21 @@ ECO_PARTITIONS = mre_lane mre_head
 ECO_LEVELS = $(ECO_PARTITIONS) mre_top
 
 eco_variant = eco$(ECO_PERIOD)_$(1)
-eco_results = $(ECO_HOME)/$(1)/results/asap7/$(1)/$(if $(filter 0,$(2)),base,$(call eco_variant,$(2)))
+eco_start_variant = $(if $(and $(filter 940,$(ECO_PERIOD)),$(filter mre_head,$(1))),eco975_1,base)
+eco_results = $(ECO_HOME)/$(1)/results/asap7/$(1)/$(if $(filter 0,$(2)),$(call eco_start_variant,$(1)),$(call eco_variant,$(2)))
 eco_signoff = $(ECO_HOME)/eco_signoff/$(1)_$(2)
 eco_previous = $(shell echo $$(($(1) - 1)))
 
-# Sign-off's parasitics of the round's start: the whole run's for the frozen database, the round
-# before's own run after that
+# Sign-off's parasitics of the round's start: the whole run's of the 975 ps revision, the round
+# before's own run after that. The 975 ps round runs ahead of sign-off, so it reads the flow's own
+# extraction at both corners.
 eco_parasitics = $(if $(filter 1,$(2)),build/signoff/$(1)/parasitics,$(call eco_signoff,$(1),$(call eco_previous,$(2)))/parasitics)
+eco_spef = $(if $(filter 975,$(ECO_PERIOD)),$(call results,$(1))/6_final.spef,$(call eco_parasitics,$(1),$(2))/$(3).spef)
 
-# The head's path from ing0_valid misses only at the top (-12.7 ps at 940 ps), through the head's
-# view: its own slack must gain that and a margin.
-ECO_FOCUS_mre_head = ing0_valid 16
+# The head's path from ing0_valid passes the top's sign-off on the head's view, but flat timing
+# misses it by 15.3 ps at 975 ps, behind the top's port buffer and a hold buffer. Its own slack
+# must gain that and a margin at 975 ps, and the 940 ps round starts with that gain.
+ECO_FOCUS_975_mre_head = ing0_valid 20
 
 # Routing layers as the level's backend.mk sets them. The filler cells take every flavour,
 # because the filler placement fills next to each flavour with its own.
@@ -44,9 +49,9 @@ define eco_round
 mkdir -p $(call eco_results,$(1),$(2)) $(ECO_HOME)/$(1)/logs/asap7/$(1)/$(call eco_variant,$(2))
 $(call pnr_script,eco/round.tcl,ECO_LEVEL=$(1) ECO_START_DB=$(call eco_results,$(1),$(call eco_previous,$(2)))/6_final.odb \
   ECO_OUTPUT=$(call eco_results,$(1),$(2)) CORE_PERIOD=$(ECO_PERIOD) \
-  ECO_SS_SPEF=$(call eco_parasitics,$(1),$(2))/SS.spef ECO_FF_SPEF=$(call eco_parasitics,$(1),$(2))/FF.spef \
+  ECO_SS_SPEF=$(call eco_spef,$(1),$(2),SS) ECO_FF_SPEF=$(call eco_spef,$(1),$(2),FF) \
   ECO_MIN_LAYER=M2 ECO_MIN_CLOCK_LAYER=M4 ECO_MAX_LAYER=$(call eco_max_layer,$(1)) ECO_LAYER_ADJUSTMENT=0.15 \
-  ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_FOCUS="$(ECO_FOCUS_$(1))" \
+  ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_FOCUS="$(ECO_FOCUS_$(ECO_PERIOD)_$(1))" \
   ECO_SETUP_REPAIR_ARGS="$(PNR_ECO_SETUP_REPAIR_ARGS)" ECO_HOLD_REPAIR_ARGS="$(PNR_ECO_HOLD_REPAIR_ARGS)" \
   LIBERTY_COPIES=$(LIBERTY_COPIES) TIMER_TCL=$(PNR_SIGNOFF_TIMER_TCL) \
   ECO_FROZEN_CELLS=$(if $(filter 1,$(2)),,$$(awk '/^frozen_cells/ {print $$2}' $(call eco_results,$(1),1)/round.txt)) \
@@ -84,6 +89,22 @@ eco_next = $(shell echo $$(($(1) + 1)))
 eco_view_libs_measured = $(foreach level,$(ECO_PARTITIONS),$(call eco_view_file,$(level),$(if $(filter SS,$(1)),slow,fast),$(if \
   $(filter 0,$(ECO_MEASURE_ROUND)),0,$(call eco_round_of,$(level)))))
 
+# The 975 ps revision: the head's round, its views, and the top's GDS merged again with the head's
+# new layout. The top's database stays as the flow routed it, on the head's frozen abstract.
+REVISION_975 = eco975_1
+revision_975_results = build/$(1)/results/asap7/$(1)/$(if $(filter mre_head,$(1)),$(REVISION_975),base)
+revision_975_views = $(if $(filter mre_head,$(1)),$(call revision_975_results,$(1))/views,build/$(1)/views)
+revision_975_gds = $(if $(filter mre_lane,$(1)),build/mre_lane/final.gds,build/$(1)/results/asap7/$(1)/$(REVISION_975)/6_final.gds)
+
+.PHONY: eco-975
+eco-975: $(SEQ_LIBS)
+	$(MAKE) ECO_PERIOD=975 eco-round-mre_head-1
+	mkdir -p $(dir $(call revision_975_gds,mre_top)) build/mre_top/logs/asap7/mre_top/$(REVISION_975)
+	ln -sfn $(abspath $(call results,mre_top))/6_final.def $(dir $(call revision_975_gds,mre_top))6_final.def
+	$(call orfs,mre_top,do-gds WORK_HOME=$(abspath build/mre_top) FLOW_VARIANT=$(REVISION_975) \
+	  ADDITIONAL_GDS="$(abspath $(foreach level,$(PARTITIONS),$(call revision_975_gds,$(level))))",backend) \
+	  > $(dir $(call revision_975_gds,mre_top))gds.log 2>&1 || { tail -20 $(dir $(call revision_975_gds,mre_top))gds.log; exit 1; }
+
 .PHONY: eco $(foreach level,$(ECO_LEVELS),eco-measure-$(level) eco-$(level))
 
 # measure a level's database at 940 ps: the frozen one, or round N with ECO_MEASURE_ROUND=N
@@ -114,8 +135,11 @@ eco: eco-mre_top
 
 # the rounds' changes against the budget, from sign-off's frozen figures
 .PHONY: check-eco-budget check-eco-budget-case
+# The head's 975 ps round is judged by that revision's whole sign-off run, against the flow's
+# database, and its 940 ps rounds against the 975 ps revision.
 check-eco-budget:
-	python3 scripts/check_eco_budget.py $(foreach level,$(ECO_LEVELS),--level $(level) \
+	python3 scripts/check_eco_budget.py --level mre_head_975 build/signoff/mre_head/report.json build/signoff/mre_head/report.json \
+	  $(foreach level,$(ECO_LEVELS),--level $(level) \
 	  build/signoff/$(level)/report.json $(foreach round,$(shell seq 1 $(ECO_ROUNDS)),$(call eco_signoff,$(level),$(round))/report.json))
 
 check-eco-budget-case:

@@ -196,18 +196,18 @@ $(LIBERTY_COPIES)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 
 # Routed timing of every mode and corner that sign-off times, one session each, on sign-off's
 # parasitics, which the layout tool's own extraction does not reproduce. Cells, clock tree, and
-# the routing and run-time lines of the stage logs come with it. At the top, each corner reads
-# the partitions' views of it.
+# the routing and run-time lines of the stage logs come with it. Each level is timed as the
+# 975 ps revision has it, so the head after its round, and the top on the views of that round.
 SIGNOFF_DIR = build/signoff
 TIMING_MODES = func shift
 TIMING_CORNERS = SS TT FF
 corner_role_SS = slow
 corner_role_TT = typical
 corner_role_FF = fast
-view_libs = $(if $(filter mre_top,$(1)),$(foreach level,$(PARTITIONS),$(abspath build/$(level)/views/$(level)_$(2).lib)))
+view_libs = $(if $(filter mre_top,$(1)),$(foreach level,$(PARTITIONS),$(abspath $(call revision_975_views,$(level))/$(level)_$(2).lib)))
 route_timing = build/$(1)/route_timing.$(2).$(3)
 define route_session
-$(call pnr_script,flow/common/route_report.tcl,LEVEL=$(1) ROUTED_DB=$(call results,$(1))/6_final.odb \
+$(call pnr_script,flow/common/route_report.tcl,LEVEL=$(1) ROUTED_DB=$(call revision_975_results,$(1))/6_final.odb \
   SIGNOFF_MODE=$(2) TIMING_CORNER=$(3) SPEF=$(SIGNOFF_DIR)/$(1)/parasitics/$(3).spef \
   VIEW_LIBS="$(call view_libs,$(1),$(corner_role_$(3)))" LIBERTY_COPIES=$(LIBERTY_COPIES) \
   TIMER_TCL=$(PNR_SIGNOFF_TIMER_TCL) \

@@ -25,7 +25,7 @@ def run(mode, corner, work, signoff):
     environment = dict(os.environ, BOUNDARY_MODE=mode, BOUNDARY_CORNER=corner, BOUNDARY_RESULT=result,
                        FLAT_RESULT=f"{work}/flat_{corner}.summary", FLAT_REFERENCE="top",
                        FLAT_TOP=f"{signoff}/mre_top", FLAT_HEAD=f"{signoff}/mre_head", FLAT_LANE=f"{signoff}/mre_lane",
-                       BOUNDARY_VIEWS="build", BOUNDARY_DB=f"{signoff}/mre_top/layout/final.odb",
+                       BOUNDARY_DB=f"{signoff}/mre_top/layout/final.odb",
                        BOUNDARY_SPEF=f"{signoff}/mre_top/parasitics/{corner}.spef")
     command = shlex.split(os.environ["BOUNDARY_FLAT_STA" if mode == "flat" else "BOUNDARY_VIEW_STA"])
     command.append("scripts/boundary_timing.tcl")

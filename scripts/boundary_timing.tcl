@@ -19,8 +19,8 @@ if {$::env(BOUNDARY_MODE) eq "flat"} {
   foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_256x34} {
     read_liberty $platform/lib/NLDM/$macro.lib
   }
-  foreach level {mre_lane mre_head} {
-    read_liberty $::env(BOUNDARY_VIEWS)/$level/views/${level}_$role.lib
+  foreach {level folder} $::env(BOUNDARY_VIEW_DIRS) {
+    read_liberty $folder/${level}_$role.lib
   }
   read_db $::env(BOUNDARY_DB)
   read_spef $::env(BOUNDARY_SPEF)

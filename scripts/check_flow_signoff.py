@@ -35,7 +35,7 @@ def number(text, where):
     return value
 
 
-def signoff_figures(path, def_path, level):
+def signoff_figures(path, def_path, level, key=None):
     """{(check, mode, corner): slack in ps}, and the worst setup and hold in ps, of one report.json"""
     try:
         with open(path) as source:
@@ -48,7 +48,7 @@ def signoff_figures(path, def_path, level):
         raise Unreadable(f"{path}: no figures or inputs section")
 
     # Sign-off must have judged the layout that the flow reports on.
-    key = f"build/{level}/final.def"
+    key = key or f"build/{level}/final.def"
     if key not in inputs:
         raise Unreadable(f"{path}: no record of {key} among its inputs")
     try:
@@ -108,6 +108,8 @@ def main():
                         help="sign-off's report of a level")
     parser.add_argument("--def", dest="layout", default="build/{level}/final.def",
                         help="the layout that both have read")
+    parser.add_argument("--layout-of", nargs=2, action="append", default=[], metavar=("LEVEL", "DEF"),
+                        help="the layout of one level, instead of --def")
     parser.add_argument("--tolerance", type=float, default=3.0, help="largest difference allowed (ps)")
     parser.add_argument("--output", help="also write the table here")
     arguments = parser.parse_args()
@@ -121,7 +123,11 @@ def main():
         flow_path = arguments.flow.format(level=level)
         signoff_path = arguments.signoff.format(level=level)
         try:
-            signoff, worst = signoff_figures(signoff_path, arguments.layout.format(level=level), level)
+            layouts = dict(arguments.layout_of)
+            if level in layouts:
+                signoff, worst = signoff_figures(signoff_path, layouts[level], level, os.path.normpath(layouts[level]))
+            else:
+                signoff, worst = signoff_figures(signoff_path, arguments.layout.format(level=level), level)
             flow = flow_figures(flow_path)
         except Unreadable as error:
             say(f"{level}: {error}, MISS")

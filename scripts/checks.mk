@@ -91,7 +91,8 @@ report-flat-paths:
 .PHONY: check-flow-signoff check-flow-signoff-case
 
 check-flow-signoff:
-	python3 scripts/check_flow_signoff.py --tolerance 3 --output build/checks/flow_signoff.txt
+	python3 scripts/check_flow_signoff.py --tolerance 3 --output build/checks/flow_signoff.txt \
+	  --layout-of mre_head $(call revision_975_results,mre_head)/6_final.def
 
 check-flow-signoff-case:
 	bash tests/cases/flow_vs_signoff/run_cases.sh
@@ -101,5 +102,6 @@ check-flow-signoff-case:
 BOUNDARY_SOURCE ?= the current sign-off runs
 report-boundary:
 	BOUNDARY_FLAT_STA='$(CHECK_FLAT_STA)' BOUNDARY_VIEW_STA='openroad -no_splash -no_init -threads 4 -exit' \
+	  BOUNDARY_VIEW_DIRS="$(foreach level,$(PARTITIONS),$(level) $(call revision_975_views,$(level)))" \
 	  FLOW_HOME=$(FLOW_HOME) python3 scripts/boundary_table.py --output build/checks/boundary/table.rst \
 	  --source "$(BOUNDARY_SOURCE)"

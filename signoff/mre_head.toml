@@ -1,10 +1,14 @@
 include = "signoff/mre_head.limits.toml"
 design = "designs/mre_head.json"
 
+[vars]
+# the 975 ps revision: the flow's routed database after its timing round at 975 ps
+round = "build/mre_head/results/asap7/mre_head/eco975_1"
+
 [files]
 synth = "build/synth/mre_head.v"
-def = "build/mre_head/final.def"
-gds = "build/mre_head/final.gds"
+def = "$round/6_final.def"
+gds = "$round/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -79,3 +83,9 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# The round starts from the flow's routed database, and may size, swap flavours, buffer and move
+# cells, but keeps the ports, logic, pins, outline and clock tree.
+[frozen]
+start = "build/mre_head/final.def"
+keep = ["ports", "logic", "pins", "outline", "clock_tree"]

@@ -89,10 +89,10 @@ output_pct = [0.0, 50.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# The revision starts from the routed 975 ps database, and ECO rounds may size, swap flavours,
-# buffer and move cells, but keep the ports, logic, pins, outline and clock tree.
+# The revision starts from the 975 ps revision's database, and ECO rounds may size, swap
+# flavours, buffer and move cells, but keep the ports, logic, pins, outline and clock tree.
 [frozen]
-start = "build/mre_head/final.def"
+start = "build/mre_head/results/asap7/mre_head/eco975_1/6_final.def"
 keep = ["ports", "logic", "pins", "outline", "clock_tree"]
 
 [[goal]]

@@ -4,10 +4,16 @@ design = "designs/mre_top.json"
 # axi_clk is core_clk divided by two outside the block, with rising edges aligned
 related_clocks = [["core_clk", "axi_clk"]]
 
+[vars]
+# The 975 ps revision: the top as the flow routed it, with its GDS merged again with the head's
+# round at 975 ps, whose views it reads.
+top_gds = "build/mre_top/results/asap7/mre_top/eco975_1/6_final.gds"
+head_round = "build/mre_head/results/asap7/mre_head/eco975_1"
+
 [files]
 synth = "build/synth/mre_top.v"
 def = "build/mre_top/final.def"
-gds = "build/mre_top/final.gds"
+gds = "$top_gds"
 
 [[mode]]
 name = "func"
@@ -30,7 +36,7 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 name = "fakeram7_256x34"
 model = ["rtl/models/fakeram7_256x34.sv"]
 
-# hardened partitions, by the views of their own layouts
+# hardened partitions, by the views of their layouts in this revision
 [[macro]]
 name = "mre_lane"
 lef = "build/mre_lane/views/mre_lane.lef"
@@ -40,8 +46,8 @@ lib = { slow = "build/mre_lane/views/mre_lane_slow.lib", typical = "build/mre_la
 [[macro]]
 name = "mre_head"
 lef = "build/mre_head/views/mre_head.lef"
-gds = "build/mre_head/final.gds"
-lib = { slow = "build/mre_head/views/mre_head_slow.lib", typical = "build/mre_head/views/mre_head_typical.lib", fast = "build/mre_head/views/mre_head_fast.lib" }
+gds = "$head_round/6_final.gds"
+lib = { slow = "$head_round/views/mre_head_slow.lib", typical = "$head_round/views/mre_head_typical.lib", fast = "$head_round/views/mre_head_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

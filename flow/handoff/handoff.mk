@@ -1,8 +1,9 @@
 # Hand-off views for chip integration
 
-# HANDOFF_REVISION selects the revision: 975 takes the flow's routed results, 940 the last timing
-# ECO round of each level (ECO_ROUNDS, or ECO_LANE_ROUND and ECO_HEAD_ROUND, as eco/eco.mk
-# takes them). Every level goes to build/handoff/REVISION/LEVEL.
+# HANDOFF_REVISION selects the revision: 975 takes the flow's routed results with the head's
+# round at 975 ps and the top's GDS merged with it, 940 the last timing ECO round of each level
+# (ECO_ROUNDS, or ECO_LANE_ROUND and ECO_HEAD_ROUND, as eco/eco.mk takes them). Every level goes
+# to build/handoff/REVISION/LEVEL.
 HANDOFF_REVISION ?= 975
 HANDOFF_HOME ?= build/handoff/$(HANDOFF_REVISION)
 HANDOFF_WORK = $(HANDOFF_HOME)/work
@@ -14,11 +15,11 @@ HANDOFF_MODES = func shift
 # routed results of a level in the revision
 handoff_round = $(call eco_results,$(1),$(if $(filter mre_top,$(1)),$(ECO_ROUNDS),$(call eco_round_of,$(1))))
 ifeq ($(HANDOFF_REVISION),975)
-handoff_db = $(call results,$(1))/6_final.odb
-handoff_def = build/$(1)/final.def
-handoff_gds = build/$(1)/final.gds
-handoff_netlist = build/$(1)/final.v
-handoff_view_dir = build/$(1)/views
+handoff_db = $(call revision_975_results,$(1))/6_final.odb
+handoff_def = $(if $(filter mre_head,$(1)),$(call revision_975_results,$(1))/6_final.def,build/$(1)/final.def)
+handoff_gds = $(call revision_975_gds,$(1))
+handoff_netlist = $(if $(filter mre_head,$(1)),$(call revision_975_results,$(1))/6_final.v,build/$(1)/final.v)
+handoff_view_dir = $(call revision_975_views,$(1))
 else ifeq ($(HANDOFF_REVISION),940)
 handoff_db = $(call handoff_round,$(1))/6_final.odb
 handoff_def = $(call handoff_round,$(1))/6_final.def
