@@ -279,6 +279,7 @@ module mre_tb;
   int trace_first [LANES];
   bit [29:0] trace_handle [LANES];
   int trace_letter [LANES];
+  string alone_part = "";
 
   // first-copy latency
   bit latency_exact = 0;
@@ -773,8 +774,8 @@ module mre_tb;
     if (idle_count[lane] > 3)
       return;
     next = board.lane_next(lane);
-    fail($sformatf("lane %0d: copy port idle with work queued and %0d credits, %s; next owed %s, transferred on edge %0d, due on edge %0d",
-                   lane, credit_before(lane, edge_now),
+    fail($sformatf("lane %0d: copy port idle with work queued and %0d credits, %s, %s; next owed %s, transferred on edge %0d, due on edge %0d",
+                   lane, credit_before(lane, edge_now), alone_part,
                    board.current[lane] == null ? "between descriptors" : "inside a descriptor",
                    next == null ? "none" : next.describe(), next == null ? -1 : next.transfer_edge,
                    next == null ? -1 : next.due));
@@ -2440,14 +2441,17 @@ module mre_tb;
   endtask
 
   // Groups whose copies all go to one lane: one bitmap port, two bitmap
-  // ports, a bitmap port and a pick of the lane's own LAG, and the pick alone.
+  // ports, a bitmap port and a pick of the lane's own LAG, the pick alone,
+  // and four slots that all pick in the lane, without and with two bitmap
+  // ports (k = 4).
   localparam int ALONE_GROUP = 80;
+  localparam int ALONE_GROUPS = 6;
 
   task automatic plan_alone_groups(int lane);
     bit [63:0] bitmap [LANES];
     int per_lane [LANES];
     int lags [$];
-    int base = ALONE_GROUP + 4 * lane;
+    int base = ALONE_GROUP + ALONE_GROUPS * lane;
     single_lane_group(base, lane, 1);
     single_lane_group(base + 1, lane, 2);
     lags = '{LAG_LANE + lane};
@@ -2459,12 +2463,25 @@ module mre_tb;
     per_lane[lane] = 0;
     draw_bitmap(per_lane, '0, bitmap);
     plan_group(base + 3, make_list(1, 0, lags), bitmap);
+
+    // both LAGs of the lane, each listed twice
+    lags = '{LAG_LANE + lane, LAG_LANE + LANES + lane, LAG_LANE + lane, LAG_LANE + LANES + lane};
+    draw_bitmap(per_lane, '0, bitmap);
+    plan_group(base + 4, make_list(1, 0, lags), bitmap);
+    per_lane[lane] = 2;
+    draw_bitmap(per_lane, lag_ports(lags), bitmap);
+    plan_group(base + 5, make_list(1, 0, lags), bitmap);
   endtask
 
-  // one lane alone, first with one copy per descriptor and then with a mix
-  // of one and two, all four links offering in every cycle
+  // edges that the copy credit counter stays at zero in the credit stall
+  localparam int STALL_EDGES = 30;
+
+  // One lane alone, all four links offering in every cycle: one copy per
+  // descriptor, a mix of one and two, k = 4, and last a mix of every group
+  // through a copy credit stall that ends while copies are still owed.
   task automatic alone_phase(int lane);
-    int base = ALONE_GROUP + 4 * lane;
+    int base = ALONE_GROUP + ALONE_GROUPS * lane;
+    int waited = 0;
     for (int i = 0; i < LINKS; i++) begin
       link_pattern[i] = i % 2 == 0 ? '{base, base + 3} : '{base + 3, base};
       link_position[i] = 0;
@@ -2472,14 +2489,51 @@ module mre_tb;
     idle_watch = 4'(1 << lane);
     idle_watched |= idle_watch;
     traffic_on = 1;
+    alone_part = "one copy";
     progress($sformatf("lane %0d alone, one copy per descriptor", lane));
     core_cycles(300);
     for (int i = 0; i < LINKS; i++) begin
       link_pattern[i] = '{base + i % 4, base + (i + 1) % 4, base + (i + 2) % 4, base + (i + 3) % 4};
       link_position[i] = 0;
     end
+    alone_part = "one or two copies";
     progress($sformatf("lane %0d alone, one or two copies per descriptor", lane));
     core_cycles(300);
+
+    // four or six copies per descriptor, one resolver cycle for each
+    for (int i = 0; i < LINKS; i++) begin
+      link_pattern[i] = i % 2 == 0 ? '{base + 4} : '{base + 4, base + 5};
+      link_position[i] = 0;
+    end
+    alone_part = "k = 4";
+    progress($sformatf("lane %0d alone, k = 4 with every pick in the lane", lane));
+    core_cycles(200);
+
+    // withhold the credits until the counter has stayed at zero, then return them
+    for (int i = 0; i < LINKS; i++) begin
+      link_pattern[i].delete();
+      for (int g = 0; g < ALONE_GROUPS; g++)
+        link_pattern[i].push_back(base + (i + g) % ALONE_GROUPS);
+      link_position[i] = 0;
+    end
+    alone_part = "credit stall";
+    progress($sformatf("lane %0d alone, copy credits withheld", lane));
+    credit_mode[lane] = CREDIT_WITHHOLD;
+    while (credit_counter(lane) > 0 && waited < 200) begin
+      core_cycles(1);
+      waited++;
+    end
+    core_cycles(STALL_EDGES);
+    if (credit_counter(lane) != 0 || board.lane_backlog(lane, core_edge) == 0)
+      fail($sformatf("bench: lane %0d: the credit stall ended with %0d credits and %0d descriptors owing copies",
+                     lane, credit_counter(lane), board.lane_backlog(lane, core_edge)));
+    progress($sformatf("lane %0d alone, copy credits returned with %0d descriptors owing copies, %s",
+                       lane, board.lane_backlog(lane, core_edge),
+                       board.current[lane] == null ? "between descriptors" : "inside a descriptor"));
+    credit_mode[lane] = CREDIT_PROMPT;
+    alone_part = "after the credit stall";
+    core_cycles(200);
+
     stop_traffic();
     while (offers_pending() || !board.idle())
       core_cycles(1);
