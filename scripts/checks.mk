@@ -51,7 +51,7 @@ check-latency:
 check-latency-case:
 	LATENCY_SIM='$(CHECK_LATENCY_SIM)' bash scripts/check_latency.sh expect-fail tests/cases/latency/bound7.args
 
-# a walker that rests after each entry must fail the dr2 run
+# a walker that rests after each entry, and a credit return one edge late, must fail the dr2 run
 check-throughput-case:
 	bash scripts/check_throughput_case.sh
 
