@@ -280,6 +280,8 @@ module mre_tb;
   bit [29:0] trace_handle [LANES];
   int trace_letter [LANES];
   string alone_part = "";
+  longint alone_queued_mark = 0;
+  longint alone_copy_mark = 0;
 
   // first-copy latency
   bit latency_exact = 0;
@@ -2476,6 +2478,16 @@ module mre_tb;
   // edges that the copy credit counter stays at zero in the credit stall
   localparam int STALL_EDGES = 30;
 
+  // close the lane-alone part with its figures and name the next one
+  task automatic alone_next(int lane, string part);
+    if (alone_part != "")
+      progress($sformatf("lane %0d alone, %s: %0d copies on %0d edges with work queued", lane, alone_part,
+                         copy_cycles[lane] - alone_copy_mark, queued_cycles[lane] - alone_queued_mark));
+    alone_part = part;
+    alone_copy_mark = copy_cycles[lane];
+    alone_queued_mark = queued_cycles[lane];
+  endtask
+
   // One lane alone, all four links offering in every cycle: one copy per
   // descriptor, a mix of one and two, k = 4, and last a mix of every group
   // through a copy credit stall that ends while copies are still owed.
@@ -2489,25 +2501,31 @@ module mre_tb;
     idle_watch = 4'(1 << lane);
     idle_watched |= idle_watch;
     traffic_on = 1;
-    alone_part = "one copy";
+    alone_next(lane, "one copy");
     progress($sformatf("lane %0d alone, one copy per descriptor", lane));
     core_cycles(300);
     for (int i = 0; i < LINKS; i++) begin
       link_pattern[i] = '{base + i % 4, base + (i + 1) % 4, base + (i + 2) % 4, base + (i + 3) % 4};
       link_position[i] = 0;
     end
-    alone_part = "one or two copies";
+    alone_next(lane, "one or two copies");
     progress($sformatf("lane %0d alone, one or two copies per descriptor", lane));
     core_cycles(300);
 
-    // four or six copies per descriptor, one resolver cycle for each
+    // Send k = 4 with four copies alone first: the resolver then makes one
+    // copy per cycle, exactly the walker's rate, so the queue stays short.
     for (int i = 0; i < LINKS; i++) begin
-      link_pattern[i] = i % 2 == 0 ? '{base + 4} : '{base + 4, base + 5};
+      link_pattern[i] = '{base + 4};
       link_position[i] = 0;
     end
-    alone_part = "k = 4";
+    alone_next(lane, "k = 4");
     progress($sformatf("lane %0d alone, k = 4 with every pick in the lane", lane));
-    core_cycles(200);
+    core_cycles(150);
+    for (int i = 0; i < LINKS; i++)
+      link_pattern[i] = i % 2 == 0 ? '{base + 4} : '{base + 4, base + 5};
+    alone_next(lane, "k = 4 with four or six copies");
+    progress($sformatf("lane %0d alone, k = 4 with four or six copies per descriptor", lane));
+    core_cycles(150);
 
     // withhold the credits until the counter has stayed at zero, then return them
     for (int i = 0; i < LINKS; i++) begin
@@ -2516,7 +2534,7 @@ module mre_tb;
         link_pattern[i].push_back(base + (i + g) % ALONE_GROUPS);
       link_position[i] = 0;
     end
-    alone_part = "credit stall";
+    alone_next(lane, "credit stall");
     progress($sformatf("lane %0d alone, copy credits withheld", lane));
     credit_mode[lane] = CREDIT_WITHHOLD;
     while (credit_counter(lane) > 0 && waited < 200) begin
@@ -2531,12 +2549,13 @@ module mre_tb;
                        lane, board.lane_backlog(lane, core_edge),
                        board.current[lane] == null ? "between descriptors" : "inside a descriptor"));
     credit_mode[lane] = CREDIT_PROMPT;
-    alone_part = "after the credit stall";
+    alone_next(lane, "after the credit stall");
     core_cycles(200);
 
     stop_traffic();
     while (offers_pending() || !board.idle())
       core_cycles(1);
+    alone_next(lane, "");
     idle_watch = '0;
     core_cycles(QUIET_EDGES);
     for (int i = 0; i < LINKS; i++)
