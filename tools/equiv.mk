@@ -57,3 +57,27 @@ $(addprefix equiv-eco-,$(EQUIV_LEVELS)): equiv-eco-%:
 
 $(addprefix equiv-eco-job-,$(EQUIV_LEVELS)): equiv-eco-job-%:
 	$(call equiv_job,$*,$(EQUIV_ECO_VARIANT),build/$*/results/asap7/$*/$(EQUIV_ECO_VARIANT)/6_final.v,scan_en=0,scan_out)
+
+# A mutant that sign-off's draw leaves alive, proved against the RTL at the top's ports. The top
+# is synthesized again with the edit tests/cases/mutants/EQUIV_MUTANT.sed applied to a copy of one
+# source, and that netlist is checked as the synthesized one is.
+EQUIV_MUTANT ?= counter_gate_110
+mutant_dir = build/equiv_mutant/$(1)
+define mutant_netlist
+env SYNTH_EXE=$(SYNTH_EXE) VT_FLAVOURS="$(VT_FLAVOURS)" \
+  bash tools/equiv/mutant_netlist.sh tests/cases/mutants/$(1).sed $(call mutant_dir,$(1))
+endef
+
+.PHONY: equiv-mutant equiv-mutant-case
+equiv-mutant: EQUIV_SYNTH_DIR = $(call mutant_dir,$(EQUIV_MUTANT))/synth
+equiv-mutant:
+	$(call mutant_netlist,$(EQUIV_MUTANT))
+	$(call equiv_job,mre_top,mutant_$(EQUIV_MUTANT),$(EQUIV_SYNTH_DIR)/mre_top.v,,)
+
+# The proof must find counter 2 not cleared by a core reset when its enable loses the reset term.
+equiv-mutant-case: EQUIV_SYNTH_DIR = $(call mutant_dir,counter_reset_lost)/synth
+equiv-mutant-case:
+	$(call mutant_netlist,counter_reset_lost)
+	$(call equiv_job,mre_top,mutant_counter_reset_lost,$(EQUIV_SYNTH_DIR)/mre_top.v,,); status=$$?; \
+	if [ $$status -eq 1 ]; then echo "equiv-mutant-case: counter_reset_lost rejected as expected"; \
+	else echo "equiv-mutant-case: counter_reset_lost NOT rejected (exit $$status), FAIL"; exit 1; fi
