@@ -38,10 +38,10 @@ mre_head,exceptions,2
 mre_head,hold_slack_ns,0.009095
 mre_head,period_ns,0.975
 mre_head,power_mw,25.1198
-mre_head,setup_slack_ns,0.00472
+mre_head,setup_slack_ns,0.004721
 mre_head,synth_cells,3573
 mre_head,timed_endpoints,8176
-mre_head,wire_length_um,60729.5
+mre_head,wire_length_um,60728.7
 mre_head_940,bench_copy_rate_dr2_alone_lane0_pct,100
 mre_head_940,bench_copy_rate_dr2_alone_lane1_pct,100
 mre_head_940,bench_copy_rate_dr2_alone_lane2_pct,100
@@ -81,7 +81,7 @@ mre_head_940,exceptions,2
 mre_head_940,hold_slack_ns,0.008264
 mre_head_940,period_ns,0.94
 mre_head_940,power_mw,25.5894
-mre_head_940,setup_slack_ns,0.007671
+mre_head_940,setup_slack_ns,0.007669
 mre_head_940,synth_cells,3573
 mre_head_940,timed_endpoints,8176
 mre_head_940,wire_length_um,60728.7
@@ -210,7 +210,7 @@ mre_top,exceptions,2
 mre_top,hold_slack_ns,0.000912
 mre_top,period_ns,0.975
 mre_top,power_mw,199.88
-mre_top,setup_slack_ns,0.003939
+mre_top,setup_slack_ns,0.0094
 mre_top,synth_cells,5517
 mre_top,timed_endpoints,13272
 mre_top,wire_length_um,502733
