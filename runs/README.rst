@@ -226,6 +226,20 @@ setup uncertainty, with ideal clocks before the clock tree.
      - 2, 30, 162 cells changed at 940
      - `012 release 1.0`_
 
+   * - 013
+     - c56793f
+     - every level
+     - release 1.1: the head's round at 975 ps, clean ``make signoff`` of
+       both revisions, SIGNOFF PASS at every level and every own check
+       passing; flat setup at 975 ps +11.1
+     - 975: +5.5, +4.7, +9.4; 940: +1.6, +7.7, +0.7
+     - 0
+     - 975: +4.0, +9.1, +0.9 FF; 940: +2.6, +8.3, +0.9 FF
+     - 0, 271, 129
+     - pass
+     - 6 cells changed at 975 (head); 2, 24, 162 at 940
+     - `013 release 1.1`_
+
 .. _001 first placement: 001_first_placement.rst
 .. _002 top scan ports: 002_top_scan_ports.rst
 .. _003 every level placed: 003_every_level_placed.rst
@@ -238,3 +252,4 @@ setup uncertainty, with ideal clocks before the clock tree.
 .. _010 closure 975: 010_closure_975.rst
 .. _011 eco 940: 011_eco_940.rst
 .. _012 release 1.0: 012_release_1_0.rst
+.. _013 release 1.1: 013_release_1_1.rst
