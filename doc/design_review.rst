@@ -13,10 +13,10 @@ A row is closed when its test or run has passed, and the run records
 give the figures. The testbench runs named below passed at commit
 0cf50c4 (nine runs of the top-level testbench, ``make
 sim-verilator-all``), and again in every sign-off bench run since. As of
-run 012, the clean ``make signoff`` of release 1.0 at commit 843396d with
-SIGNOFF PASS at every level of both revisions, DR1 to DR11 and the last
-row are closed, and DR12 (flat setup into the head at 975 ps) and DR13
-(global-route overflow) are open.
+run 013, the clean ``make signoff`` of release 1.1 at commit c56793f with
+SIGNOFF PASS at every level of both revisions and every own check
+passing, DR1 to DR12 and the last row are closed, and DR13 (global-route
+overflow) is open.
 
 .. list-table::
    :header-rows: 1
@@ -178,17 +178,15 @@ row are closed, and DR12 (flat setup into the head at 975 ps) and DR13
        put a 48 ps hold buffer on the link, and flat timing derates the
        head's own clock tree and logic, which the view does not.
      - medium
-     - The head keeps 34% of the ingress inputs in place of 40%, so that
-       synthesis puts the valid last in the count logic, and its budgets
-       leave the flat difference (see the specification's partition
-       budgets). Not built at commit 8966bae: the rebuilt head moved the
-       top's clock tree (see run 010).
-     - With the 34% head, flat timing read +43.9 ps on the head's ingress
-       inputs (run 010, trial layouts), but the top built on it missed
-       sign-off by 20.0 ps on two lane 3 scan inputs. Open at 975 ps
-       (run 012, -15.3 ps). The 940 ps revision passes flat timing
-       (+0.7 ps, run 012), because its head round swapped the path's
-       cells to LVT.
+     - A timing round on the routed head at 975 ps swaps the six RVT
+       cells of the path to LVT (``make eco-975``). The head keeps its
+       pins, outline and abstract, so the top keeps its layout. A 34%
+       share of the ingress inputs, tried first, rebuilt the head and moved
+       the top's clock tree (run 010).
+     - Flat setup +11.1 ps at 975 ps, +23.2 ps on the head's ingress
+       inputs, in the clean ``make signoff`` of release 1.1 (run 013).
+       The 940 ps revision starts from this database and passes flat
+       timing too. Closed.
    * - DR13
      - Global routing of the top overflowed by 129 tracks in the band
        above the head at lane 1's east edge, and the head by 271 tracks

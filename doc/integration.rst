@@ -270,9 +270,11 @@ file of the hand-off is missing or of unknown origin.
    * - Revision
      - Steps
    * - base (975 ps)
-     - ``make signoff`` builds every level to GDS with its views and signs
-       each off whole in ``build/signoff/LEVEL``. ``make handoff`` then
-       writes build/handoff/975.
+     - ``make signoff`` builds every level to GDS with its views, takes
+       the head's timing round at 975 ps and merges the top's GDS with it
+       (``make eco-975``), and signs each level off whole in
+       ``build/signoff/LEVEL``. ``make handoff`` then writes
+       build/handoff/975, with the head and the top's GDS of that round.
    * - ECO (940 ps)
      - ``make signoff-940``, which ``make signoff`` runs last, takes the
        timing ECO rounds (``make eco``: lane, head, then the top on their
@@ -282,10 +284,11 @@ file of the hand-off is missing or of unknown origin.
        with ``signoff/LEVEL_940.toml`` in ``build/signoff_940/LEVEL``.
        ``make handoff HANDOFF_REVISION=940`` then writes build/handoff/940.
 
-The ECO revision keeps the partitions' abstracts of the base revision,
-because the rounds keep every outline and pin. Release 1.0 is commit
-843396d. Its ``make signoff`` from a clean checkout gave SIGNOFF PASS at
-every level of both revisions, and ``make handoff`` wrote both from that
-run (run 012). The ECO revision is signed off. The base revision misses
-flat setup through the hierarchy by 15.3 ps on ``ing0_valid`` into the
-head, which sign-off at the top does not see, so it is not signed off.
+The ECO revision and the head's round at 975 ps keep the partitions'
+abstracts of the flow, because the rounds keep every outline and pin.
+Release 1.1 is commit c56793f. Its ``make signoff`` from a clean checkout
+gave SIGNOFF PASS at every level of both revisions with every own check
+passing, and ``make handoff`` wrote both from that run (run 013). Both
+revisions are signed off. Release 1.0 (commit 843396d, run 012) signed off
+the ECO revision alone, because flat timing through the hierarchy missed
+setup by 15.3 ps on ``ing0_valid`` into the head at 975 ps.

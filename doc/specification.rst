@@ -48,15 +48,20 @@ after the first synthesis, at the value that brings the total nearest
 
 The RTL is frozen at commit 5b83ce5. From then on an RTL change needs a
 reason from a sign-off report, a review finding or a failing test. The
-netlist of the 975 ps revision is frozen at commit 8966bae, whose ``make
-signoff`` from a clean checkout gave SIGNOFF PASS at every level (run 010).
-The routed databases that it rebuilds are the start of every timing ECO
-round towards 940 ps, which may size, swap flavours, buffer and move cells
-but keeps the ports, logic, pins, outlines, macros, power grid and clock
-tree. Release 1.0 is commit 843396d, whose ``make signoff`` rebuilt and
-judged both revisions (run 012). The levels as routed at 975 ps are given
-below. Utilization counts cells, tap cells and macros over the core, as
-sign-off measures it.
+975 ps revision is the flow's routed databases with one timing round on
+the routed head at 975 ps (``make eco-975``), which swaps the six RVT
+cells from ``ing0_valid`` to the FIFO count to LVT, because flat timing
+through the hierarchy missed that path by 15.3 ps. The head keeps its pins,
+outline and abstract, so the top keeps its layout and takes the head's new
+timing views and GDS. The netlist of this revision is frozen at commit
+c56793f, whose ``make signoff`` from a clean checkout signed off both
+revisions (run 013). Its routed databases are the start of every timing
+ECO round towards 940 ps, which may size, swap flavours, buffer and move
+cells but keeps the ports, logic, pins, outlines, macros, power grid and
+clock tree. Release 1.1 is commit c56793f. Release 1.0 (commit 843396d,
+run 012) signed off the 940 ps revision alone. The levels as routed at
+975 ps are given below. Utilization counts cells, tap cells and macros over
+the core, as sign-off measures it.
 
 ========  ================  ==========  ============  ===========
 Level     Die (um)          Area (um2)  Cells routed  Utilization
@@ -724,10 +729,12 @@ sign-off at the top. On paths into the head's ingress FIFOs that is about
 most is the two timers' treatment of the reference register's clock on
 output budgets. A partition should keep its share less this difference
 wherever flat timing would otherwise fall below it. The head's ingress
-inputs are such a class, and its 40% is to become 34% (see the design
-review). The flat margin and the difference of every class of partition
-pins are listed by ``make report-boundary`` and recorded with each closure
-run.
+inputs are such a class. They keep their 40%, and the head's round at
+975 ps gives the path from ``ing0_valid`` the difference by a Vt swap, so
+that flat timing reads +23.2 ps on the head's inputs (run 013). A 34%
+share rebuilt the head and moved the top's clock tree (run 010). The flat
+margin and the difference of every class of partition pins are listed by
+``make report-boundary`` and recorded with each closure run.
 
 The split comes from the distances of the widest path, the broadcast bus
 from the head to lane 0 or lane 3. All figures are estimates at SS.
