@@ -358,7 +358,8 @@ The top's sign-off drew the same mutants as before and caught 30 of 30
 and 19 of 20 in control logic. Mutant 110 survives: the term ``~reset_n``
 of counter 2's clock-gate enable held at 1, so that the counter's clock
 runs on every edge. The counter then loads its own value on the edges it
-did not load before. ``make equiv-mutant`` synthesizes the top again with
+did not load before. ``make equiv-mutant`` (commit 9eb6d69, after the
+release commit, and not part of ``make signoff``) synthesizes the top again with
 that edit (tests/cases/mutants/counter_gate_110.sed) and the equivalence
 checker proves the result equivalent to the unchanged RTL at the top's
 209 outputs and its partition pins, in 33 s, with registers free,
