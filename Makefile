@@ -76,7 +76,7 @@ signoff:
 	for level in mre_lane mre_head mre_top; do \
 	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_RECORD) --out build/signoff/$$level || status=1; \
 	done; \
-	$(MAKE) equiv-eco-mre_head EQUIV_ECO_VARIANT=eco975_1 || status=1; \
+	$(MAKE) equiv-eco-mre_head EQUIV_ECO_VARIANT=$(REVISION_975) || status=1; \
 	$(MAKE) report-final-mre_lane report-final-mre_head report-final-mre_top check-flow-signoff || status=1; \
 	$(MAKE) report-boundary || status=1; \
 	$(MAKE) -k check-own || status=1; \

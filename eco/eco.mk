@@ -15,7 +15,7 @@ ECO_PARTITIONS = mre_lane mre_head
 ECO_LEVELS = $(ECO_PARTITIONS) mre_top
 
 eco_variant = eco$(ECO_PERIOD)_$(1)
-eco_start_variant = $(if $(and $(filter 940,$(ECO_PERIOD)),$(filter mre_head,$(1))),eco975_1,base)
+eco_start_variant = $(if $(and $(filter 940,$(ECO_PERIOD)),$(filter mre_head,$(1))),$(REVISION_975),base)
 eco_results = $(ECO_HOME)/$(1)/results/asap7/$(1)/$(if $(filter 0,$(2)),$(call eco_start_variant,$(1)),$(call eco_variant,$(2)))
 eco_signoff = $(ECO_HOME)/eco_signoff/$(1)_$(2)
 eco_previous = $(shell echo $$(($(1) - 1)))
