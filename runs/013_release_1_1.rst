@@ -154,10 +154,13 @@ passes worked on the head's ingress pins (``u_head/ing0_desc[13]``,
 ``[17]``, ``[72]`` and ``[18]`` in its log). The inputs' minimum budget
 counts from the top's own registers, whose clock grew by about 70 ps from
 that estimate to the routed wires (run 010), so the hold that the repair
-saw on these pins was no longer short after routing. Setup repair later
-sized the inserted BUFx2 up to BUFx12f, and neither repair takes a hold
-buffer out. The head's fast view asks for about 31 ps of hold after its
-clock pin on ``ing0_valid``, which agrees with the flat reading.
+saw on these pins was no longer short after routing. This is read from
+the stage's log and run 010's figures: the flow keeps no database from
+before that repair, so its hold reading was not measured again. Setup
+repair later sized the inserted BUFx2 up to BUFx12f, and neither repair
+takes a hold buffer out. The head's fast view asks for about 31 ps of
+hold after its clock pin on ``ing0_valid``, which agrees with the flat
+reading.
 
 ``ing0_valid`` takes seven gates to the three-bit count, because push
 (``ing0_valid`` and ready) feeds the four entries' clock-gate enables, the
