@@ -337,6 +337,21 @@ from its round, and the top's GDS as merged with them. ``--record`` had
 changed runs/signoff.csv in the clone, so that change was set aside while
 the hand-offs were written and committed after them.
 
+Release bars
+------------
+
+After the hand-offs, sign-off ran once more for every level of the
+975 ps revision with its release bars (``signoff run signoff/LEVEL.toml
+--release``, each whole, one level at a time, in the same build, with the
+figures that ``--record`` had written). These add the record check, which
+compares every figure with runs/signoff.csv, and leave nothing open. Every
+run gave SIGNOFF PASS: mre_lane 29 checks in 14 minutes, mre_head 30 in
+4, mre_top 30 in 43. For about ten minutes of the first two and the top's
+a dry run of ``make signoff`` that had been started in another build by
+mistake ran sign-off beside them, so their times are long; it wrote
+nothing that these runs read. The 940 ps revision's release bars were
+started after them and are not part of this record.
+
 Testbench
 ---------
 
@@ -379,7 +394,8 @@ Not run or unmet
 
 - Global-route overflow of the head (271 tracks) and the top (129), which
   detailed routing clears (DR13).
-- Sign-off with its release bars (``--release``) was not run for release
-  1.1. ``make signoff`` does not run it.
+- Sign-off with its release bars (``--release``) of the 940 ps revision
+  is not on record for release 1.1; release 1.0's passed on the same
+  netlists. ``make signoff`` runs no release bars.
 - The testbench gives the lane-alone figures of the throughput check in
   its log; the README keeps the port-level figures.
