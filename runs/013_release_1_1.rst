@@ -346,9 +346,9 @@ After the hand-offs, sign-off ran once more for every level of the
 figures that ``--record`` had written). These add the record check, which
 compares every figure with runs/signoff.csv, and leave nothing open. Every
 run gave SIGNOFF PASS: mre_lane 29 checks in 14 minutes, mre_head 30 in
-4, mre_top 30 in 43. For about ten minutes of the first two and the top's
-a dry run of ``make signoff`` that had been started in another build by
-mistake ran sign-off beside them, so their times are long; it wrote
+4, mre_top 30 in 43. A dry run of ``make signoff``, started by mistake in
+another build, ran whole sign-offs there for about fifteen minutes beside
+these runs until it was stopped, so their times are long. It wrote
 nothing that these runs read. The 940 ps revision's release bars were
 started after them and are not part of this record.
 
