@@ -349,8 +349,10 @@ run gave SIGNOFF PASS: mre_lane 29 checks in 14 minutes, mre_head 30 in
 4, mre_top 30 in 43. A dry run of ``make signoff``, started by mistake in
 another build, ran whole sign-offs there for about fifteen minutes beside
 these runs until it was stopped, so their times are long. It wrote
-nothing that these runs read. The 940 ps revision's release bars were
-started after them and are not part of this record.
+nothing that these runs read. The 940 ps revision's release bars
+(``signoff/LEVEL_940.toml --release``) followed, alone, and gave SIGNOFF
+PASS at every level too: mre_lane 30 checks in 9 minutes, mre_head 30 in
+5, mre_top 31 in 37.
 
 Testbench
 ---------
@@ -394,8 +396,7 @@ Not run or unmet
 
 - Global-route overflow of the head (271 tracks) and the top (129), which
   detailed routing clears (DR13).
-- Sign-off with its release bars (``--release``) of the 940 ps revision
-  is not on record for release 1.1; release 1.0's passed on the same
-  netlists. ``make signoff`` runs no release bars.
+- ``make signoff`` runs no release bars; the runs above were started by
+  hand.
 - The testbench gives the lane-alone figures of the throughput check in
   its log; the README keeps the port-level figures.
