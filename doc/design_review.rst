@@ -200,6 +200,69 @@ overflow) is open.
      - Detailed routing completes with no violation at every level (run
        010). Three floorplan changes at the top did not clear the band
        (run 010). Open.
+   * - DR14
+     - Source LAG pruning adds logic after netlist freeze. The ECO rules
+       allow only resizing, Vt swaps, buffers and moves, each round proved
+       equivalent to the frozen RTL, so the change cannot be a round of
+       the released 940 ps revision, and the revision's identity was left
+       unclear.
+     - medium
+     - A third revision, the 940 ps revision with pruning, with its own
+       configurations (``signoff/LEVEL_940p.toml``), sign-off folders and
+       hand-off. It is proved against the patched RTL. The 975 ps and
+       940 ps revisions, their rounds and their proofs are unchanged.
+     - ``make signoff-940p``: the equivalence jobs of the lane's and the
+       top's last rounds against the patched RTL, and against the frozen
+       RTL, which must fail (run 014).
+   * - DR15
+     - The member count exists only in R2, as a 128:1 select that nothing
+       registers. A compare in R3 reads the next slot's count (k = 2,
+       slot 0 LAG A with a count of 2 and the ingress port at j = 1,
+       slot 1 LAG B with a count of 1: A is not pruned), and copying
+       whole fan-in cones drags the select in, 630 to 930 cells against
+       the lane's 763-cell budget.
+     - medium
+     - The compare is in R2 with the existing count mask, and one prune
+       bit is registered per slot. The copied cones stop at every net
+       that the routed database already has, so the select is reused. A
+       trial round on a copy gives the cell count first
+       (``make eco-940p-trial``).
+     - The testbench's directed case with consecutive slots of different
+       counts and the ingress port at j = count - 1 and j = count, and
+       ``make check-eco-budget-940p`` on the rounds (run 014).
+   * - DR16
+     - Synthesis writes plain flip-flops, and the flow swaps and stitches
+       scan flops after placement. The round has neither step, and the
+       scan and four-state checks read the frozen netlists, so a new
+       non-scan flip-flop would pass every check.
+     - medium
+     - The round gives each new flip-flop its scan twin and inserts it
+       into the nearest chain after its nearest scan flop, and the
+       chains stay under 400. The scan shift and four-state reset checks
+       run on the revision's routed netlists.
+     - ``make check-940p-scan`` and ``make check-940p-xprop``, with the
+       chain lengths printed (run 014).
+   * - DR17
+     - The first frozen table listed the added flip-flops under except
+       without keeping the clock tree, so the except guarded nothing and
+       a moved clock trunk would have passed.
+     - low
+     - The revision's frozen tables keep ports, pins, pin order, outline,
+       placement and clock tree, and list the added cells and flip-flops
+       and the removed gates under except, with a written reason.
+     - The revision's whole sign-off at every level with its frozen
+       table (run 014).
+   * - DR18
+     - The ID register read the same in every revision, so software could
+       not tell whether pruning is present, and a driver that relied on
+       it would get copies back to the source LAG from a 975 ps part.
+     - low
+     - The ID version reads 2 in the revision with pruning and 1 in the
+       other two, by a change of the top's read data logic in the same
+       round.
+     - The patched testbench reads version 2, and the frozen testbench
+       fails on the patched RTL at that read (``make
+       check-940p-benches``, run 014).
    * - none
      - Copy and ready outputs were said to miss their 40% and 50%
        budgets once 500 ps of clock insertion was added.

@@ -222,8 +222,9 @@ Deliverables
 ------------
 
 Each revision is delivered in a folder of its own, build/handoff/975 for
-the base revision and build/handoff/940 for the ECO revision, with one
-folder for each level. Each level folder contains these files.
+the base revision, build/handoff/940 for the ECO revision and
+build/handoff/940p for the revision with pruning, with one folder for each
+level. Each level folder contains these files.
 
 =============================================  =================================================
 File                                           Content
@@ -257,6 +258,30 @@ that revision. Where sign-off has not judged a level's DEF, the folder has
 no SPEF for it, and the mode SDCs are written on the layout tool's own
 extraction.
 
+Revisions
+---------
+
+The three revisions share outline, pins, power grid and clock tree, so one
+floorplan serves them all. They differ in period and in one replication
+rule.
+
+==============================  ==========  ==========  =========================
+Revision                        core_clk    ID version  Source LAG pruning
+==============================  ==========  ==========  =========================
+base                            975 ps      1           no
+ECO                             940 ps      1           no
+940 ps with pruning             940 ps      2           yes
+==============================  ==========  ==========  =========================
+
+Software reads the ID register (address 0x0000) and takes bits 15:8. With
+version 1 a descriptor whose ingress port is being moved into a LAG, and
+still arrives with ingress LAG valid at 0, can get a copy back to that
+LAG. With version 2 the engine prunes every resolved LAG slot that lists
+the ingress port among its counted members, so the driver need not hold
+descriptors back while it moves a port. Only the ingress-LAG skip of
+*Kuantan-MRE ports and registers*, section Replication, is common to all
+three. Latency, throughput and credits are the same in every revision.
+
 Rebuilding a revision
 ---------------------
 
@@ -283,6 +308,18 @@ file of the hand-off is missing or of unknown origin.
        against the 4% budget, and signs each level's last round off whole
        with ``signoff/LEVEL_940.toml`` in ``build/signoff_940/LEVEL``.
        ``make handoff HANDOFF_REVISION=940`` then writes build/handoff/940.
+   * - 940 ps with pruning
+     - ``make signoff-940p``, which ``make signoff`` runs after the ECO
+       revision, applies the change to a copy of the sources
+       (``make patch-940p``), synthesizes the lane and the top from it,
+       copies the changed cones into the ECO revision's routed databases
+       in rounds of the lane and the top (``make eco-940p``), proves the
+       round netlists against the changed RTL and shows them different
+       from the frozen RTL, runs the scan, reset, Vt, latency and testbench
+       checks on the revision, and signs each level off whole with
+       ``signoff/LEVEL_940p.toml`` in ``build/signoff_940p/LEVEL``. The head
+       keeps the ECO revision's database. ``make handoff
+       HANDOFF_REVISION=940p`` then writes build/handoff/940p.
 
 The ECO revision and the head's round at 975 ps keep the partitions'
 abstracts of the flow, because the rounds keep every outline and pin.

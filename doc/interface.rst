@@ -265,6 +265,59 @@ A port receives as many copies as the rules above give it: a port that is
 in the bitmap and is also picked from a LAG gets two copies. Software
 keeps LAG members out of the bitmaps of groups that list the LAG.
 
+Source LAG pruning
+~~~~~~~~~~~~~~~~~~
+
+The block has three revisions: the 975 ps revision, the 940 ps revision,
+and the 940 ps revision with pruning. The first two follow the rules above
+alone. The third adds one rule, and software tells them apart by the
+version field of the ID register (bits 15:8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ID version
+     - LAG slot rule
+   * - 975 ps
+     - 1
+     - skipped only when ingress LAG valid is set and the slot's LAG id
+       equals the ingress LAG id
+   * - 940 ps
+     - 1
+     - as the 975 ps revision
+   * - 940 ps with pruning
+     - 2
+     - as the 975 ps revision, and a resolved slot is also pruned as
+       below
+
+In the 940 ps revision with pruning, a resolved LAG slot is pruned when
+``member[j]`` equals the descriptor's ingress port (bits 47:40) for some
+j with ``j < count``, whether that member is live or not. Members at
+``j >= count`` are not compared. A pruned slot gives no copy in any
+lane, and the NO_MEMBER counter does not count it, even when no member
+is live. HAIRPIN does not exempt it: HAIRPIN concerns the ingress port's
+bitmap copy alone, which is sent as before. The ingress-LAG skip is
+unchanged and comes first: a skipped slot is not resolved, so it is
+neither pruned nor counted.
+
+A pruned slot is still a resolved slot. It counts in k, takes its
+resolver cycle, and uses the ``port_up`` value of its position, so that
+latency, credits and the grant rate are as in the other revisions. A
+descriptor whose only copy for a lane was the pruned slot's pick gives
+that lane no copy, and the lane returns its work-queue credit as for any
+descriptor with no copy for it.
+
+Each slot compares against the member table as the lane reads it for
+that slot (a table write granted before the descriptor is seen by all of
+its slots, one granted after it by none, see `Where requests meet`_).
+
+The rule exists because the ingress pipe's own LAG table and the
+engine's member table are written at different times. While a port is
+moved into a LAG, its descriptors can arrive with ingress LAG valid at 0,
+and the other two revisions then send a copy back to the LAG that the
+packet came in on when the hash picks another member.
+
 Order
 ~~~~~
 
@@ -443,7 +496,8 @@ an OKAY response.
      - ID
      - RO
      - axi
-     - 31:16 0x4D52, 15:8 version 1, 7:0 MEMBERS
+     - 31:16 0x4D52, 15:8 version (1, or 2 in the 940 ps revision with
+       pruning, see `Source LAG pruning`_), 7:0 MEMBERS
    * - 0x0004
      - CTRL
      - RW
@@ -531,7 +585,8 @@ Counters
 
 The counters are 32 bits wide and wrap. DESC_IN counts transfers at the
 ingress link, COPY_OUT copies sent by the lane, NO_MEMBER LAG slots with
-no live member (once per slot, not per lane), and GROUP_INVALID
+no live member (once per slot, not per lane; a pruned slot is not
+counted), and GROUP_INVALID
 descriptors of an invalid group. A clear and an increment in the same
 cycle leave the counter at 1. A core reset clears every counter.
 
@@ -756,7 +811,8 @@ mre_lane
    * - ``evt_no_member``
      - out
      - 1
-     - a LAG slot was resolved with no live member
+     - a LAG slot was resolved with no live member (and, in the 940 ps
+       revision with pruning, was not pruned)
    * - ``cpy_valid``, ``cpy_data``
      - out
      - 1, 40

@@ -227,6 +227,47 @@ clock-to-output of 240 ps and the setup uncertainty, about 705 ps remain
 at 975 ps (670 ps at 940 ps) for the 256:1 select, the count mask and the
 register setup (estimate).
 
+Source LAG pruning
+~~~~~~~~~~~~~~~~~~
+
+The 940 ps revision with pruning adds the rule of *Kuantan-MRE ports and
+registers*, section Source LAG pruning, to the lane. Nothing else in the
+block changes except the ID constant at the top.
+
+=====  ==================================================================
+Stage  Addition
+=====  ==================================================================
+R2     Each of the 16 member ids from the SRAMs is compared with the
+       descriptor's ingress port, which the resolver holds in R2. The 16
+       results are masked by the count mask that R2 already forms for the
+       live mask (member j is counted when j < count), ORed, and
+       registered with the slot as its prune bit.
+R3     The prune bit gates NO_MEMBER, so a pruned slot with no live member
+       is not counted.
+R4     The prune bit, registered again with the slot's members, gates the
+       slot's pick. A descriptor whose only copy for the lane was that
+       pick is then dropped with its work-queue credit returned, as any
+       descriptor with no copy for the lane.
+=====  ==================================================================
+
+The compare sits in R2 because the count is read from its flip-flops in
+R2 alone, by a 128:1 select that nothing registers. In R3 the count
+select already shows the next slot's LAG, so a compare there would mask
+slot j with slot j + 1's count (for k = 2, slot 0 of LAG A with a count
+of 2 and the ingress port at j = 1, then slot 1 of LAG B with a count of
+1, slot 0 would not be pruned). The lane gains two flip-flops, both on its
+scan chains, and the compare, about 16 comparators of 8 bits and an OR
+tree, under 2% of its cells.
+
+The compare shares R2 with the live mask, whose path sets the lane's
+timing. At 940 ps, after the SRAM's derated clock-to-output of 240 ps,
+the setup uncertainty of 28.2 ps and a flop setup of about 18 ps, about
+650 ps remain. The live mask spends them on the 256:1 select of eight
+mux levels. The compare needs an XNOR, an AND of 8, the count mask, an OR
+of 16 and the slot's enable, about six gate levels, and its other inputs
+start earlier: the ingress port register at its clock-to-output and the
+count mask at the count select, as for the live mask (estimate).
+
 Walker and order
 ~~~~~~~~~~~~~~~~
 
@@ -611,6 +652,22 @@ outlines, pins, macros, power grid and clock-tree structure stay frozen.
 Each ECO round may resize cells, swap Vt, add buffers and move cells,
 touching at most 4% of each level's cells. Every round is proved equivalent
 to the frozen RTL and signed off again with the same limits.
+
+The 940 ps revision with pruning is a functional change made on the ECO
+revision's routed databases of the lane and the top. Its RTL, reference
+model and testbench are a patch that the build applies to a copy, and the
+frozen sources are not edited. The patched level is synthesized, and the
+fan-in cones of the registers whose next state changes are copied into
+the routed database, stopped at the nets that it already has (the member
+SRAM outputs, the count mask, the ingress port register and the R4 hit
+logic). New flip-flops take their scan twin and the nearest chain. New
+cells are placed by incremental legalization with every other cell
+locked, and only changed nets are routed again. The head keeps the ECO
+revision's database. The rounds touch at most 4% of each level's cells
+together, are proved equivalent to the patched RTL and shown not
+equivalent to the frozen RTL, and are signed off with the same limits.
+No spare cells exist in the base layers, so this is an all-layer ECO, not
+a metal-only one.
 
 Test
 ----
