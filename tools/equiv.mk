@@ -27,6 +27,7 @@ EQUIV_BOXES_mre_top = mre_head mre_lane
 define equiv_job
 mkdir -p build/equiv
 env EQUIV_DIR=$(EQUIV_DIR) EQUIV_MODE=$(EQUIV_MODE) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL=$(EQUIV_WALL) \
+  $(if $(EQUIV_FILE_LIST),EQUIV_FILE_LIST=$(EQUIV_FILE_LIST)) \
   VT_FLAVOURS="$(VT_FLAVOURS)" FLOW_HOME=$(FLOW_HOME) SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) \
   bash tools/equiv/run_job.sh $(1) $(2) $(3) $(EQUIV_SYNTH_DIR)/$(1).stages \
   "$(EQUIV_SRAMS_$(1))" "$(EQUIV_CLOCKS_$(1))" "$(4)" "$(5)" "$(EQUIV_BOXES_$(1))"
@@ -81,3 +82,22 @@ equiv-mutant-case:
 	$(call equiv_job,mre_top,mutant_counter_reset_lost,$(EQUIV_SYNTH_DIR)/mre_top.v,,); status=$$?; \
 	if [ $$status -eq 1 ]; then echo "equiv-mutant-case: counter_reset_lost rejected as expected"; \
 	else echo "equiv-mutant-case: counter_reset_lost NOT rejected (exit $$status), FAIL"; exit 1; fi
+
+# The 940 ps revision with pruning: each changed level's last round against the changed RTL, and
+# against the frozen RTL, which must fail. The reference is written from the changed copy's file
+# list, with the synthesis stages of the changed netlist as hints.
+.PHONY: $(foreach level,$(PRUNING_LEVELS),equiv-940p-$(level) equiv-940p-frozen-$(level))
+$(foreach level,$(PRUNING_LEVELS),equiv-940p-$(level) equiv-940p-frozen-$(level)): equiv-940p-%: $(PRUNING_SOURCES)/applied
+	$(MAKE) --no-print-directory VT_FLAVOURS="RVT LVT SLVT" equiv-940p-job-$*
+
+$(foreach level,$(PRUNING_LEVELS),equiv-940p-job-$(level)): equiv-940p-job-%: $(PRUNING_HOME)/%.f
+	$(MAKE) --no-print-directory EQUIV_FILE_LIST=$(PRUNING_HOME)/$*.f EQUIV_SYNTH_DIR=$(PRUNING_HOME)/synth \
+	  equiv-940p-run-$*
+
+$(foreach level,$(PRUNING_LEVELS),equiv-940p-run-$(level)): equiv-940p-run-%:
+	$(call equiv_job,$*,$(PRUNING)_changed,$(call pruning_results,$*)/6_final.v,scan_en=0,scan_out)
+
+$(foreach level,$(PRUNING_LEVELS),equiv-940p-job-frozen-$(level)): equiv-940p-job-frozen-%:
+	$(call equiv_job,$*,$(PRUNING)_frozen,$(call pruning_results,$*)/6_final.v,scan_en=0,scan_out); status=$$?; \
+	if [ $$status -eq 1 ]; then echo "equiv-940p: $* differs from the frozen RTL, as it must"; \
+	else echo "equiv-940p: $* NOT found different from the frozen RTL (exit $$status), FAIL"; exit 1; fi

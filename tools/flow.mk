@@ -14,6 +14,14 @@ $(SYNTH_EXE) tools/synth.tcl $(1) $(call file_list,$(1)) constraints/$(1).sdc bu
 tail -3 build/synth/$(1).log
 endef
 
+# Synthesize level $(1) from the file list $(2) into the folder $(3), with black boxes $(4)
+define synthesize_from
+mkdir -p $(3)
+$(SYNTH_EXE) tools/synth.tcl $(1) $(2) constraints/$(1).sdc $(3) flow/common/dont_use.txt "$(VT_FLAVOURS)" $(4) \
+  > $(3)/$(1).log 2>&1 || { tail -30 $(3)/$(1).log; exit 1; }
+tail -3 $(3)/$(1).log
+endef
+
 # Options of the tool's own tree builder, which the clock tree stage appends: bound the skew
 # that it may spend on slack (ps).
 PNR_CTS_ARGS = -max_skew 30

@@ -7,10 +7,12 @@ SIM_JOBS ?= 4
 RUN ?= +test=workload
 SEED ?= 1
 
-# design, kit cell and macro models, then the bench
-SIM_RTL = rtl/mre_pkg.sv $(sort $(wildcard rtl/models/*.sv)) \
-          $(filter-out rtl/mre_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SIM_BENCH = $(sort $(wildcard tb/*.sv))
+# design, kit cell and macro models, then the bench, from the frozen sources or a changed copy
+SIM_RTL_DIR ?= rtl
+SIM_TB_DIR ?= tb
+SIM_RTL = $(SIM_RTL_DIR)/mre_pkg.sv $(sort $(wildcard $(SIM_RTL_DIR)/models/*.sv)) \
+          $(filter-out $(SIM_RTL_DIR)/mre_pkg.sv,$(sort $(wildcard $(SIM_RTL_DIR)/*.sv)))
+SIM_BENCH = $(sort $(wildcard $(SIM_TB_DIR)/*.sv))
 SIM_FILES = $(SIM_RTL) $(SIM_BENCH)
 
 # one entry per run, with commas between its plusargs

@@ -4,7 +4,8 @@ set -u
 
 # Arguments: level, kind of netlist, netlist, synthesis stages, SRAMs, clocks, held inputs
 # (name=value), output ports taken off both sides and modules boxed in the reference. EQUIV_DIR
-# must be a real folder, because the checker refuses a path through a symbolic link.
+# must be a real folder, because the checker refuses a path through a symbolic link. EQUIV_FILE_LIST
+# names the RTL file list in place of the level's own.
 level=$1
 kind=$2
 netlist=$3
@@ -21,7 +22,8 @@ root=$PWD
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 echo "equiv: $level $kind, $netlist against the RTL, mode $mode, in $work"
-for input in "$netlist" "$stages" "flow/$level/rtl.f"; do
+file_list=${EQUIV_FILE_LIST:-flow/$level/rtl.f}
+for input in "$netlist" "$stages" "$file_list"; do
   if [ ! -e "$input" ]; then
     echo "equiv: missing $input"
     exit 5
@@ -54,7 +56,7 @@ while read -r pattern; do
   for file in $pattern; do
     [[ " ${sources[*]} " == *" $file "* ]] || sources+=("$file")
   done
-done < "flow/$level/rtl.f"
+done < "$file_list"
 
 # Write the reference, without the ports that the netlist's copy loses.
 echo "equiv: reference from ${#sources[@]} files${boxes:+, boxes $boxes}"
