@@ -7,6 +7,7 @@ LEVELS = mre_lane mre_head mre_top
 SIGNOFF ?= signoff
 
 include flow/flow.mk
+include eco/pruning.mk
 include tools/sim.mk
 include tools/equiv.mk
 include scripts/checks.mk
@@ -17,9 +18,11 @@ include flow/handoff/handoff.mk
 
 help:
 	@echo "make ci                 the checks that run on every landing"
-	@echo "make signoff            both revisions: every level to GDS at 975 ps with the head's round, and by ECO at 940 ps,"
-	@echo "                        signed off whole, and the own checks"
+	@echo "make signoff            every revision: every level to GDS at 975 ps with the head's round, by ECO at 940 ps,"
+	@echo "                        and by a functional ECO at 940 ps with pruning, signed off whole, and the own checks"
 	@echo "make signoff-940        the 940 ps revision by ECO rounds, signed off whole, flat and IR checks"
+	@echo "make signoff-940p       the 940 ps revision with pruning: patch, rounds, proofs, checks, sign-off"
+	@echo "make eco-940p-trial     the pruning rounds of the lane and the top on a copy, for the cell count"
 	@echo "make sim-verilator-all  every testbench run on the RTL"
 	@echo "make place-LEVEL        synthesis and layout of a level through placement"
 	@echo "make report-LEVEL       placed timing, cell counts and flavour shares"
@@ -29,7 +32,7 @@ help:
 	@echo "make eco-975            the head's timing round at 975 ps, and the top's GDS with it"
 	@echo "make eco                timing ECO rounds towards 940 ps, lane, head, then top"
 	@echo "make handoff            every level's views for integration in build/handoff/975"
-	@echo "                        (HANDOFF_REVISION=940 from the last ECO rounds)"
+	@echo "                        (HANDOFF_REVISION=940 or 940p from the last ECO rounds)"
 
 # lock, design, bench and coverage at every level; mutants over every module, through the top
 function:
@@ -62,7 +65,7 @@ ci-layout: check-global-place-mre_lane check-global-place-cases place-mre_lane e
 ci-checks: check-floorplan-cases check-latency check-latency-case check-xprop check-xprop-case check-vt-cases check-ir-split-case \
     check-scan-mre_lane check-scan-cases-mre_lane check-handoff-case
 
-ci: function ci-layout ci-checks
+ci: function function-940p ci-layout ci-checks
 
 # Every level from the sources to GDS, the head's timing round at 975 ps, each level signed off
 # whole in turn with its figures recorded, then the flow's routed timing against sign-off's, the
@@ -82,6 +85,7 @@ signoff:
 	$(MAKE) -k check-own || status=1; \
 	$(MAKE) -k check-own-cases || status=1; \
 	$(MAKE) signoff-940 || status=1; \
+	$(MAKE) signoff-940p || status=1; \
 	exit $$status
 
 # The 940 ps revision: the ECO rounds from the frozen 975 ps databases, the rounds' netlists against

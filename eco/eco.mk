@@ -7,6 +7,7 @@ include tools/eco.mk
 # on the flow's database. At 940 ps the first round of the head starts from that round, and those
 # of the lane and the top from the flow's databases. ECO_HOME=build/eco_trial runs them on a copy.
 ECO_PERIOD ?= 940
+ECO_REVISION ?= $(ECO_PERIOD)
 ECO_HOME ?= build
 ECO_ROUNDS ?= 1
 ECO_LANE_ROUND ?= $(ECO_ROUNDS)
@@ -14,16 +15,20 @@ ECO_HEAD_ROUND ?= $(ECO_ROUNDS)
 ECO_PARTITIONS = mre_lane mre_head
 ECO_LEVELS = $(ECO_PARTITIONS) mre_top
 
-eco_variant = eco$(ECO_PERIOD)_$(1)
-eco_start_variant = $(if $(and $(filter 940,$(ECO_PERIOD)),$(filter mre_head,$(1))),$(REVISION_975),base)
+# The revision with pruning starts every level from the 940 ps revision's round.
+eco_variant = eco$(ECO_REVISION)_$(1)
+eco_start_variant = $(if $(filter $(PRUNING),$(ECO_REVISION)),$(REVISION_940),$(if $(and $(filter 940,$(ECO_PERIOD)),$(filter \
+  mre_head,$(1))),$(REVISION_975),base))
 eco_results = $(ECO_HOME)/$(1)/results/asap7/$(1)/$(if $(filter 0,$(2)),$(call eco_start_variant,$(1)),$(call eco_variant,$(2)))
-eco_signoff = $(ECO_HOME)/eco_signoff/$(1)_$(2)
+eco_signoff = $(ECO_HOME)/eco_signoff/$(1)_$(if $(filter $(PRUNING),$(ECO_REVISION)),$(PRUNING)_)$(2)
 eco_previous = $(shell echo $$(($(1) - 1)))
 
 # Sign-off's parasitics of the round's start: the whole run's of the 975 ps revision, the round
 # before's own run after that. The 975 ps round runs ahead of sign-off, so it reads the flow's own
 # extraction at both corners.
-eco_parasitics = $(if $(filter 1,$(2)),build/signoff/$(1)/parasitics,$(call eco_signoff,$(1),$(call eco_previous,$(2)))/parasitics)
+eco_start_signoff = $(if $(filter $(PRUNING),$(ECO_REVISION)),build/signoff_940,build/signoff)
+eco_parasitics = $(if $(filter 1,$(2)),$(eco_start_signoff)/$(1)/parasitics,$(call \
+  eco_signoff,$(1),$(call eco_previous,$(2)))/parasitics)
 eco_spef = $(if $(filter 975,$(ECO_PERIOD)),$(call results,$(1))/6_final.spef,$(call eco_parasitics,$(1),$(2))/$(3).spef)
 
 # The head's path from ing0_valid passes the top's sign-off on the head's view, but flat timing
@@ -38,7 +43,8 @@ ECO_FILL_CELLS = $(foreach flavour,R L SL,FILLER_ASAP7_75t_$(flavour) FILLERxp5_
 
 # At the top, the partitions' views and GDS of their last rounds; round 0 is the flow's own
 eco_round_of = $(ECO_$(if $(filter mre_lane,$(1)),LANE,HEAD)_ROUND)
-eco_view_file = $(abspath $(if $(filter 0,$(3)),build/$(1)/views,$(call eco_results,$(1),$(3))/views)/$(1)_$(2).lib)
+eco_view_file = $(abspath $(if $(and $(filter 0,$(3)),$(filter-out $(PRUNING),$(ECO_REVISION))),build/$(1)/views,$(call \
+  eco_results,$(1),$(3))/views)/$(1)_$(2).lib)
 eco_view_libs = $(foreach level,$(ECO_PARTITIONS),$(call eco_view_file,$(level),$(1),$(call eco_round_of,$(level))))
 eco_partition_gds = $(foreach level,$(ECO_PARTITIONS),$(abspath $(call eco_results,$(level),$(call eco_round_of,$(level)))/6_final.gds))
 
@@ -48,7 +54,7 @@ eco_partition_gds = $(foreach level,$(ECO_PARTITIONS),$(abspath $(call eco_resul
 define eco_round
 mkdir -p $(call eco_results,$(1),$(2)) $(ECO_HOME)/$(1)/logs/asap7/$(1)/$(call eco_variant,$(2))
 $(call pnr_script,eco/round.tcl,ECO_LEVEL=$(1) ECO_START_DB=$(call eco_results,$(1),$(call eco_previous,$(2)))/6_final.odb \
-  ECO_OUTPUT=$(call eco_results,$(1),$(2)) CORE_PERIOD=$(ECO_PERIOD) \
+  ECO_OUTPUT=$(call eco_results,$(1),$(2)) CORE_PERIOD=$(ECO_PERIOD) $(call eco_patch_settings,$(1),$(2)) \
   ECO_SS_SPEF=$(call eco_spef,$(1),$(2),SS) ECO_FF_SPEF=$(call eco_spef,$(1),$(2),FF) \
   ECO_MIN_LAYER=M2 ECO_MIN_CLOCK_LAYER=M4 ECO_MAX_LAYER=$(call eco_max_layer,$(1)) ECO_LAYER_ADJUSTMENT=0.15 \
   ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_FOCUS="$(ECO_FOCUS_$(ECO_PERIOD)_$(1))" \
@@ -112,17 +118,24 @@ $(foreach level,$(ECO_LEVELS),eco-measure-$(level)): eco-measure-%: $(SEQ_LIBS)
 	$(call eco_measure,$*,$(ECO_MEASURE_ROUND))
 
 # Rounds of one level, as targets eco-round-LEVEL-N, each judged by sign-off's frozen and timing
-# checks before the next round reads its parasitics
+# checks before the next round reads its parasitics. In the revision with pruning a round before
+# the last is not judged on its own: sign-off only extracts it for the next round.
+eco_before_next = $(if $(filter $(PRUNING),$(ECO_REVISION)),parasitics,signoff)
+eco_signoff_vars = -D round=$(call eco_results,$(1),$(2)) $(if $(filter mre_top,$(1)), \
+  -D lane_round=$(call eco_results,mre_lane,$(ECO_LANE_ROUND)) -D head_round=$(call eco_results,mre_head,$(ECO_HEAD_ROUND)))
 define eco_level_rules
-.PHONY: eco-round-$(1)-$(2) eco-signoff-$(1)-$(2)
-eco-round-$(1)-$(2): $(SEQ_LIBS) $(if $(filter 1,$(2)),,eco-signoff-$(1)-$(call eco_previous,$(2)))
+.PHONY: eco-round-$(1)-$(2) eco-signoff-$(1)-$(2) eco-parasitics-$(1)-$(2)
+eco-round-$(1)-$(2): $(SEQ_LIBS) $(if $(filter 1,$(2)),,eco-$(eco_before_next)-$(1)-$(call eco_previous,$(2)))
 	$$(call eco_round,$(1),$(2))
 	$(if $(filter mre_top,$(1)),,$$(call eco_views,$(1),$(2)))
 
 eco-signoff-$(1)-$(2): eco-round-$(1)-$(2)
-	$(SIGNOFF) run signoff/$(1)_940.toml -D round=$(call eco_results,$(1),$(2)) $(if $(filter mre_top,$(1)), \
-	  -D lane_round=$(call eco_results,mre_lane,$(ECO_LANE_ROUND)) -D head_round=$(call eco_results,mre_head,$(ECO_HEAD_ROUND))) \
+	$(SIGNOFF) run signoff/$(1)_$(ECO_REVISION).toml $(call eco_signoff_vars,$(1),$(2)) \
 	  --only frozen,timing --out $(call eco_signoff,$(1),$(2))
+
+eco-parasitics-$(1)-$(2): eco-round-$(1)-$(2)
+	$(SIGNOFF) run signoff/$(1)_$(ECO_REVISION).toml $(call eco_signoff_vars,$(1),$(2)) \
+	  --only parasitics --out $(call eco_signoff,$(1),$(2))
 endef
 ECO_ROUND_NUMBERS = 1 2 3
 $(foreach level,$(ECO_LEVELS),$(foreach round,$(ECO_ROUND_NUMBERS),$(eval $(call eco_level_rules,$(level),$(round)))))

@@ -159,6 +159,17 @@ set_routing_layers -signal $::env(ECO_MIN_LAYER)-$::env(ECO_MAX_LAYER) -clock $:
 set_global_routing_layer_adjustment $::env(ECO_MIN_LAYER)-$::env(ECO_MAX_LAYER) $::env(ECO_LAYER_ADJUSTMENT)
 global_route -start_incremental
 
+# A functional change comes first, so that the repairs below see its paths.
+if {[info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH) ne ""} {
+  source $root/eco/functional.tcl
+}
+
+# The round after a functional change mends the slew, load and fanout of its nets first.
+if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+  repair_design -match_cell_footprint
+  timing after_design_repair
+}
+
 # Swap cells on the worst failing path to the next faster flavour, RVT before LVT, and only where
 # every pin of the cell keeps the hold guard at both corners, because a faster cell also shortens
 # the early paths through it. A path with nothing left to swap is left to the repair below.

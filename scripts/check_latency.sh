@@ -3,7 +3,8 @@
 
 set -u
 mode=${1:-run}
-work=build/checks_own/latency/$mode
+work=${LATENCY_WORK:-build/checks_own/latency}/$mode
+source_dir=${LATENCY_RTL_DIR:-rtl}
 limit=${CHECK_TIMEOUT:-110}
 say() { echo "check-latency: $*"; }
 
@@ -16,7 +17,8 @@ if [ "$mode" = expect-fail ]; then
   say "bad input $2: $plusargs"
 fi
 [ -n "${LATENCY_SIM:-}" ] || { say "no simulator command in LATENCY_SIM, MISS"; exit 1; }
-{ echo rtl/mre_pkg.sv; ls rtl/models/*.sv; ls rtl/*.sv | grep -v '^rtl/mre_pkg.sv$'; echo scripts/lane_latency_tb.sv; } > "$work/files.f"
+{ echo $source_dir/mre_pkg.sv; ls $source_dir/models/*.sv; ls $source_dir/*.sv | grep -v "^$source_dir/mre_pkg.sv\$"
+  echo scripts/lane_latency_tb.sv; } > "$work/files.f"
 command=${LATENCY_SIM//FILES/$work/files.f}
 command=${command//WORK/$work}
 

@@ -5,7 +5,7 @@ set -u
 level=$1
 netlist=${2:-build/$level/place.v}
 work=${3:-build/checks_own/scan/$level}
-report=build/$level/place_report.txt
+report=${4:-build/$level/place_report.txt}
 kit=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
 limit=${CHECK_TIMEOUT:-110}
 

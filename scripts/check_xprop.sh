@@ -3,13 +3,14 @@
 
 set -u
 mode=$1
-work=build/checks_own/xprop/$mode
+work=${XPROP_WORK:-build/checks_own/xprop}/$mode
 limit=${CHECK_TIMEOUT:-110}
 say() { echo "check-xprop: $mode: $*"; }
 
 rm -rf "$work"
 mkdir -p "$work"
-rtl=(rtl/mre_pkg.sv $(ls rtl/models/*.sv) $(ls rtl/*.sv | grep -v '^rtl/mre_pkg.sv$'))
+source_dir=${XPROP_RTL_DIR:-rtl}
+rtl=($source_dir/mre_pkg.sv $(ls $source_dir/models/*.sv) $(ls $source_dir/*.sv | grep -v "^$source_dir/mre_pkg.sv\$"))
 
 # file list of the run
 case "$mode" in
@@ -18,13 +19,13 @@ case "$mode" in
     command=${XPROP_SIM:-}
     ;;
   gates)
-    netlists=(build/synth/mre_top.v build/synth/mre_head.v build/synth/mre_lane.v)
+    netlists=(${XPROP_NETLISTS:-build/synth/mre_top.v build/synth/mre_head.v build/synth/mre_lane.v})
     for path in "${netlists[@]}"; do
       [ -f "$path" ] || { say "missing $path, MISS"; exit 1; }
     done
     python3 scripts/kit_flavours.py --kit "${FLOW_HOME:-}/platforms/asap7/verilog/stdcell" \
       --out "$work/flavours.v" --files "$work/kit.f" "${netlists[@]}" || { say "no kit models, MISS"; exit 1; }
-    { cat "$work/kit.f"; ls rtl/models/fakeram*.sv; printf '%s\n' "${netlists[@]}" scripts/xprop_tb.sv; } > "$work/files.f"
+    { cat "$work/kit.f"; ls $source_dir/models/fakeram*.sv; printf '%s\n' "${netlists[@]}" scripts/xprop_tb.sv; } > "$work/files.f"
     command=${XPROP_GATE_SIM:-}
     ;;
   case)

@@ -3,7 +3,7 @@
 set level $::env(LEVEL)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set root [file normalize [file dirname [info script]]/../..]
-set output $root/build/$level/place_report.txt
+set output [expr {[info exists ::env(REPORT_OUTPUT)] ? $::env(REPORT_OUTPUT) : "$root/build/$level/place_report.txt"}]
 
 # SS libraries of every flavour, the SRAMs, and at the top the partitions' slow views
 foreach flavour {RVT LVT SLVT} {

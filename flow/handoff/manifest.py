@@ -142,7 +142,9 @@ def write(options):
             origins[(level, name)] = origin
 
     commit, changed = working_tree()
-    lines = [f"Kuantan-MRE hand-off, revision {options.revision} (core_clk {options.revision} ps)", ""]
+    titles = {"975": "core_clk 975 ps, ID version 1", "940": "core_clk 940 ps, ID version 1",
+              "940p": "core_clk 940 ps with source LAG pruning, ID version 2"}
+    lines = [f"Kuantan-MRE hand-off, revision {options.revision} ({titles.get(options.revision, 'unknown revision')})", ""]
     lines.append(f"Working tree: commit {commit}"
                  + (f", with uncommitted changes to {', '.join(changed)}" if changed else ", no uncommitted changes"))
     lines.append(f"Written: {datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M} UTC")
