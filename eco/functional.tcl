@@ -104,46 +104,83 @@ if {[llength $patch_cells] != $expected_cells || [llength $patch_flops] != $expe
 say "patch: $expected_cells cells and $expected_flops registers added, $expected_repoints pins moved,\
   $expected_removed cells removed"
 
-# Set each new cell at the middle of the placed cells that it connects to, nets of many pins
-# aside, and repeat for cells that only reach other new cells.
-proc placed_neighbours {inst} {
+# Set each new cell at the middle of the existing cells that its output drives, so that the last
+# new gate before an existing register drives a short wire. Set every other new cell at the middle
+# of the placed cells that it connects to, nets of many pins aside, and repeat for cells that
+# reach only new ones.
+set new_cells [concat $patch_cells [lmap entry $patch_flops { lindex $entry 0 }]]
+proc placed_points {inst sinks_only} {
   set points {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {$sinks_only && ![$iterm isOutputSignal]} continue
     set pins [$net getITerms]
     if {[llength $pins] > 40} continue
     foreach other $pins {
       set cell [$other getInst]
-      if {$cell ne $inst && [$cell isPlaced]} { lappend points [$cell getLocation] }
+      if {$cell eq $inst || ![$cell isPlaced]} continue
+      if {$sinks_only && (![$other isInputSignal] || [lsearch -exact $::new_cells $cell] >= 0)} continue
+      lappend points [$cell getLocation]
     }
   }
   return $points
 }
 
-set unplaced [concat $patch_cells [lmap entry $patch_flops { lindex $entry 0 }]]
-for {set pass 0} {$pass < 20 && [llength $unplaced]} {incr pass} {
-  set waiting {}
+proc middle {points} {
+  set x [expr {int([tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points])}]
+  set y [expr {int([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points])}]
+  list $x $y
+}
+
+set unplaced $new_cells
+while {[llength $unplaced]} {
   set settled {}
   foreach inst $unplaced {
-    set points [placed_neighbours $inst]
-    if {![llength $points]} {
-      lappend waiting $inst
-      continue
-    }
-    set x [expr {int([tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points])}]
-    set y [expr {int([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points])}]
-    lappend settled [list $inst $x $y]
+    set points [placed_points $inst 1]
+    if {![llength $points]} { set points [placed_points $inst 0] }
+    if {[llength $points]} { lappend settled [list $inst {*}[middle $points]] }
   }
+  if {![llength $settled]} break
   foreach entry $settled {
     lassign $entry inst x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    set unplaced [lsearch -all -inline -not -exact $unplaced $inst]
   }
-  set unplaced $waiting
 }
 if {[llength $unplaced]} {
   error "patch: [llength $unplaced] new cells reach no placed cell, such as [[lindex $unplaced 0] getName]"
+}
+
+# Buffer an existing net where the new loads lie more than 80 um from its driver, because the
+# new gates can hang far from a small driver (a NAND2x1 drove 160 um to two of them at the top, with
+# 0.56 ns of slew). The buffer stands beside the driver and drives the long wire.
+set dbu [$patch_block getDbUnitsPerMicron]
+set loaded [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[string match eco*_net_* [$net getName]]} continue
+    dict lappend loaded [$net getName] $iterm
+  }
+}
+dict for {name pins} $loaded {
+  set net [$patch_block findNet $name]
+  set source ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set source [[$iterm getInst] getLocation] }
+  }
+  if {$source eq ""} continue
+  set middle [middle [lmap iterm $pins { [$iterm getInst] getLocation }]]
+  set length [expr {(abs([lindex $source 0] - [lindex $middle 0]) + abs([lindex $source 1] - [lindex $middle 1])) / double($dbu)}]
+  if {$length <= 80.0} continue
+  set load_pins [lmap iterm $pins { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $load_pins \
+    -location [list [expr {[lindex $source 0] / double($dbu)}] [expr {[lindex $source 1] / double($dbu)}]] \
+    -buffer_name eco_buffer -net_name eco_buffer_net
+  say "patch: $name buffered for [llength $pins] new loads [format %.0f $length] um from its driver"
 }
 
 proc distance {first second} {

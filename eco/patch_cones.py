@@ -253,6 +253,7 @@ def main():
     parser.add_argument('--new', required=True, help='netlist synthesized from the changed RTL')
     parser.add_argument('--prefix', required=True)
     parser.add_argument('--boxes', nargs='*', default=[], help='netlists of hardened blocks, for their port directions')
+    parser.add_argument('--rectify', action='store_true', help='try one gate on the old next state first')
     parser.add_argument('--hold', nargs='*', default=['scan_en=0'], help='input ports held at a value')
     parser.add_argument('--ignore-outputs', nargs='*', default=['scan_out'])
     parser.add_argument('--patterns', type=int, default=16384)
@@ -445,12 +446,50 @@ def main():
         cells.append((f'{args.prefix}{len(cells) + 1}', cell, connections))
         return target
 
+    # With --rectify, a changed point whose new value is its old one combined with one existing net
+    # by a single gate takes that gate, in place of its copied cone.
+    gates = [('AND2x2_ASAP7_75t_R', lambda a, b: a & b), ('OR2x2_ASAP7_75t_R', lambda a, b: a | b),
+             ('XOR2x2_ASAP7_75t_R', lambda a, b: a ^ b)]
+
+    def rectify(point):
+        before = old_value(old_points[point])
+        after = new_value(new_points[point])
+        for inverted in (False, True):
+            for value, candidates in by_value.items():
+                for cell, function in gates:
+                    if function(before, value ^ mask if inverted else value) != after:
+                        continue
+
+                    # Patterns where the operand decides the output must be many, or a net that
+                    # only agrees by chance on a rare condition would be taken.
+                    deciding = mask if 'XOR' in cell else before if 'AND' in cell else before ^ mask
+                    if bin(deciding).count('1') < args.patterns // 16:
+                        continue
+                    # Invert the old next state, beside its register, rather than the other net,
+                    # which can come from far away: old | ~s is NAND(~old, s), old & ~s is
+                    # NOR(~old, s), and old ^ ~s is XNOR(old, s).
+                    first = ('old', old_points[point])
+                    if inverted and 'XOR' in cell:
+                        cell = 'XNOR2x2_ASAP7_75t_R'
+                    elif inverted:
+                        cell = 'NAND2x1_ASAP7_75t_R' if 'OR' in cell else 'NOR2x1_ASAP7_75t_R'
+                        first = ('new', new_net())
+                        cells.append((f'{args.prefix}{len(cells) + 1}', 'INVx1_ASAP7_75t_R',
+                                      {'A': ('old', old_points[point]), 'Y': first}))
+                    target = ('new', new_net())
+                    cells.append((f'{args.prefix}{len(cells) + 1}', cell,
+                                  {'A': first, 'B': ('old', candidates[0]), 'Y': target}))
+                    say(f'rectified: {point[0]} {point[1]} by {cell} with {"inverted " if inverted else ""}'
+                        f'{candidates[0]}')
+                    return target
+        return None
+
     repoints = []
     for instance, pin in changed:
-        if instance == 'port':
-            repoints.append(('port', pin, resolve(new_points[(instance, pin)])))
-        else:
-            repoints.append((instance, pin, resolve(new_points[(instance, pin)])))
+        target = rectify((instance, pin)) if args.rectify and instance != 'port' else None
+        if target is None:
+            target = resolve(new_points[(instance, pin)])
+        repoints.append((instance, pin, target))
     flops = []
     for register in new_registers:
         cell, pins = new.instances[register]

@@ -15,12 +15,17 @@ PRUNING_LANE_ROUNDS = 2
 PRUNING_TOP_ROUNDS = 1
 PRUNING_MAKE = $(MAKE) ECO_REVISION=$(PRUNING) ECO_LANE_ROUND=$(PRUNING_LANE_ROUNDS) ECO_HEAD_ROUND=0
 
-# Round 1 applies the patch, and every round repairs slew, load and fanout before timing.
+# Round 1 applies the patch. Every round of the lane repairs slew, load and fanout before timing,
+# with 10% of the slew limit and 8 ps of setup in hand, because the new nets are routed only after
+# the repair and came out up to 7 ps and 2% of the limit worse in the first tries. The top's round
+# does not repair them, because that repair estimated the top's long routes from the placement and
+# buffered thousands of them in the first try, where sign-off had found none over its limits.
+PRUNING_LANE_MARGINS = ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=8
 eco_patch_settings = $(if $(filter $(PRUNING),$(ECO_REVISION)),$(if $(filter 1,$(2)),ECO_PATCH=$(abspath \
-  $(PRUNING_HOME)/$(1)/patch.tcl)) ECO_REPAIR_DESIGN=1)
+  $(PRUNING_HOME)/$(1)/patch.tcl)) $(if $(filter mre_top,$(1)),,$(PRUNING_LANE_MARGINS)))
 
-.PHONY: patch-940p synth-940p cones-940p eco-940p-trial eco-940p equiv-940p check-940p-benches \
-  check-940p-scan check-940p-xprop signoff-940p function-940p handoff-940p
+.PHONY: patch-940p synth-940p cones-940p eco-940p-trial eco-940p check-eco-budget-940p check-940p-scan \
+  check-940p-xprop check-940p-vt check-940p-latency check-940p-benches signoff-940p function-940p sim-940p
 
 # Copy the RTL and testbench and apply the change to the copy. The frozen sources stay as they are.
 patch-940p: $(PRUNING_SOURCES)/applied
@@ -45,14 +50,16 @@ $(PRUNING_HOME)/synth/mre_top.v: $(PRUNING_HOME)/mre_top.f constraints/mre_top.s
 	$(call synthesize_from,mre_top,$<,$(PRUNING_HOME)/synth,$(PARTITIONS))
 
 # The changed registers' cones, copied from the new netlist into the 940 ps round's and stopped
-# at the nets that it has.
+# at the nets that it has. A changed register whose new next state is its old one and one existing
+# net through one gate takes that gate instead (--rectify), because the top's copied read-data
+# cones put new loads on long nets (slew up to 1.1 ns in the first try).
 PATCH_LIBERTY = "$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_2*.lib*" \
   "$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram*.lib"
 patch_boxes = $(if $(filter mre_top,$(1)),--boxes $(foreach level,$(PARTITIONS),build/synth/$(level).v))
 cones-940p: $(foreach level,$(PRUNING_LEVELS),$(PRUNING_HOME)/$(level)/patch.tcl)
 $(PRUNING_HOME)/%/patch.tcl: $(PRUNING_HOME)/synth/%.v eco/patch_cones.py
 	mkdir -p $(dir $@)
-	python3 eco/patch_cones.py --liberty $(PATCH_LIBERTY) $(call patch_boxes,$*) --prefix eco$(PRUNING)_ \
+	python3 eco/patch_cones.py --rectify --liberty $(PATCH_LIBERTY) $(call patch_boxes,$*) --prefix eco$(PRUNING)_ \
 	  --old build/$*/results/asap7/$*/$(REVISION_940)/6_final.v --new $< --out $@ > $(dir $@)patch.log 2>&1 \
 	  || { tail -20 $(dir $@)patch.log; exit 1; }
 	grep -v '^patch_cones: changed: \|^patch_cones: new: ' $(dir $@)patch.log
@@ -123,7 +130,7 @@ check-940p-latency: patch-940p
 # The frozen testbench must fail on the changed RTL (the ID version), and the changed testbench on
 # the frozen RTL (pruning), each in one run.
 PRUNING_FROZEN_BENCH_RUN = +test=registers
-PRUNING_CHANGED_BENCH_RUN = +test=prune
+PRUNING_CHANGED_BENCH_RUN = +test=pruning
 define bench_must_fail
 $(MAKE) --no-print-directory SIM_RTL_DIR=$(1) SIM_TB_DIR=$(2) SIM_BUILD=$(3) SIM_PERIOD_NS=0.94 RUN="$(4)" sim-verilator; \
 if grep -q '^BENCH FAIL' $(3)/verilator/run.log; then echo "bench: $(2) on $(1), $(4): fails, as it must"; \
@@ -151,6 +158,12 @@ signoff-940p:
 	python3 scripts/check_ir_split.py $(foreach level,mre_lane mre_head mre_top,$(level)=$(SIGNOFF_940P)/$(level)) \
 	  || status=1; \
 	exit $$status
+
+# every testbench run of the changed copy on its RTL
+PRUNING_SIM_RUNS = $(SIM_RUNS) test=pruning test=pruning_reset
+sim-940p: patch-940p
+	$(MAKE) --no-print-directory SIM_RTL_DIR=$(PRUNING_SOURCES)/rtl SIM_TB_DIR=$(PRUNING_SOURCES)/tb \
+	  SIM_BUILD=$(PRUNING_HOME)/tb SIM_PERIOD_NS=0.94 SIM_RUNS="$(PRUNING_SIM_RUNS)" sim-verilator-all
 
 # lock, design and bench of the changed lane and top, for every landing
 function-940p: patch-940p

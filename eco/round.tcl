@@ -7,6 +7,7 @@ set root [file normalize [file dirname [info script]]/..]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 3.0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 3.0}]
 set hold_guard [expr {[info exists ::env(ECO_HOLD_GUARD)] ? $::env(ECO_HOLD_GUARD) : 10.0}]
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
 set budget_pct [expr {[info exists ::env(ECO_BUDGET_PCT)] ? $::env(ECO_BUDGET_PCT) : 4.0}]
 set slvt_max_pct 28.0
 file mkdir $output
@@ -166,7 +167,7 @@ if {[info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH) ne ""} {
 
 # The round after a functional change mends the slew, load and fanout of its nets first.
 if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
-  repair_design -match_cell_footprint
+  repair_design -match_cell_footprint -slew_margin $slew_margin
   timing after_design_repair
 }
 
