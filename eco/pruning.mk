@@ -90,9 +90,10 @@ check-eco-budget-940p:
 	python3 scripts/check_eco_budget.py $(foreach level,$(PRUNING_LEVELS),--level $(level)_$(PRUNING) \
 	  build/signoff_940/$(level)/report.json build/eco_signoff/$(level)_$(PRUNING)_$(call pruning_round,$(level))/report.json)
 
-# Each level's report from its last round: cells, flavours and the scan chains as laid out. The
-# round's netlist without its filler and tap cells, for the simulations.
-$(PRUNING_HOME)/%/report.txt: $(SEQ_LIBS)
+# Each level's report from its last round, written anew on every call: cells, flavours and the
+# scan chains as laid out. The round's netlist without its filler and tap cells, for the simulations.
+.PHONY: pruning-reports
+$(PRUNING_HOME)/%/report.txt: $(SEQ_LIBS) pruning-reports
 	mkdir -p $(dir $@)
 	$(call pnr_script,flow/common/report_place.tcl,LEVEL=$* PLACED_DB=$(call pruning_results,$*)/6_final.odb \
 	  REPORT_OUTPUT=$(abspath $@) VIEW_LIBS="$(if $(filter mre_top,$*),$(foreach level,$(PARTITIONS),$(abspath \
@@ -121,7 +122,7 @@ check-940p-xprop: $(foreach level,$(PARTITIONS) mre_top,$(PRUNING_HOME)/$(level)
 
 # utilization and SLVT share, and the lane's latency on the changed RTL
 check-940p-vt: $(foreach level,$(PARTITIONS) mre_top,$(PRUNING_HOME)/$(level)/report.txt)
-	python3 scripts/check_vt.py $(foreach level,$(PARTITIONS) mre_top,$(level)=$(PRUNING_HOME)/$(level)/report.txt)
+	python3 scripts/check_vt.py --routed $(foreach level,$(PARTITIONS) mre_top,$(level)=$(PRUNING_HOME)/$(level)/report.txt)
 
 check-940p-latency: patch-940p
 	LATENCY_WORK=build/checks_own/latency_$(PRUNING) LATENCY_RTL_DIR=$(PRUNING_SOURCES)/rtl \

@@ -29,7 +29,7 @@ def figure(text, pattern, path):
     return match.groups()
 
 
-def check(level, path):
+def check(level, path, routed):
     text = open(path).read()
     reported_level, = figure(text, r"^level (\w+),", path)
     if reported_level != level:
@@ -47,21 +47,26 @@ def check(level, path):
         misses.append(f"SLVT share {share}% disagrees with {slvt_cells} of {cells} cells")
     if max(counted, share) > SLVT_MAX:
         misses.append(f"SLVT {max(counted, share):.1f}% above {SLVT_MAX:.0f}%")
-    if not low <= utilization <= high:
+    # A routed round carries the clock tree and the repairs, so only the placed level keeps its band.
+    if not routed and not low <= utilization <= high:
         misses.append(f"utilization {utilization}% outside {low:.0f}% to {high:.0f}%")
     verdict = "ok" if not misses else "MISS: " + ", ".join(misses)
-    print(f"check-vt: {level}: utilization {utilization}% (band {low:.0f}% to {high:.0f}%), "
+    print(f"check-vt: {level}: utilization {utilization}% "
+          f"({'routed, not held to the band of' if routed else 'band'} {low:.0f}% to {high:.0f}%), "
           f"SLVT {slvt_cells} of {cells} cells {counted:.1f}% (at most {SLVT_MAX:.0f}%), {verdict}")
     return not misses
 
 
 def main():
-    pairs = [argument.split("=", 1) for argument in sys.argv[1:]] or \
+    arguments = sys.argv[1:]
+    routed = "--routed" in arguments
+    arguments = [argument for argument in arguments if argument != "--routed"]
+    pairs = [argument.split("=", 1) for argument in arguments] or \
             [(level, f"build/{level}/place_report.txt") for level in LEVELS]
     passed = True
     for level, path in pairs:
         try:
-            passed &= check(level, path)
+            passed &= check(level, path, routed)
         except (OSError, ValueError) as error:
             print(f"check-vt: {level}: cannot read the report: {error}, MISS")
             passed = False

@@ -40,6 +40,7 @@ foreach inst [$block getInsts] {
   set name [$master getName]
   if {[$master isBlock]} continue
   set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[regexp {^(FILLER|DECAP)} $name]} continue
   if {[string match TAPCELL* $name]} {
     incr taps
     set tap_area [expr {$tap_area + $cell_area}]
