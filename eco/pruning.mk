@@ -172,3 +172,15 @@ function-940p: patch-940p
 	  $(SIGNOFF) run signoff/$${level}_$(PRUNING).toml --only lock,design,bench \
 	    --out $(SIGNOFF_940P)/$$level.function || exit 1; \
 	done
+
+# Pictures of each level's last round, the cells that the change added marked in red
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+pruning_marks = $(if $(filter mre_head,$(1)),,"eco$(PRUNING)_*" "eco_buffer*" $(if $(filter mre_lane,$(1)),"u_port_select.prune*" \
+  "u_resolver.r4_prune*"))
+pruning_mark_size = $(if $(filter mre_top,$(1)),6,1.5)
+.PHONY: image-940p
+image-940p:
+	mkdir -p $(PRUNING_HOME)/img
+	$(foreach level,$(PARTITIONS) mre_top,$(KLAYOUT_PYTHON) scripts/mark_image.py --gds $(call pruning_results,$(level))/6_final.gds \
+	  --def $(call pruning_results,$(level))/6_final.def --mark $(call pruning_marks,$(level)) \
+	  --size $(call pruning_mark_size,$(level)) --out $(PRUNING_HOME)/img/$(level).png || exit 1;)

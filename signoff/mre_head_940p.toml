@@ -89,10 +89,11 @@ output_pct = [0.0, 50.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# The head keeps the 940 ps revision's routed database as it is.
+# The head keeps the 940 ps revision's routed database as it is, so it is held to what that
+# revision's round kept from the 975 ps revision's database, with pin order and placement too.
 [frozen]
-start = "build/mre_head/results/asap7/mre_head/eco940_1/6_final.def"
-keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "clock_tree"]
+start = "build/mre_head/results/asap7/mre_head/eco975_1/6_final.def"
+keep = ["ports", "logic", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 [[goal]]
 figure = "period_ns"
