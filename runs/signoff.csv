@@ -85,6 +85,58 @@ mre_head_940,setup_slack_ns,0.007669
 mre_head_940,synth_cells,3573
 mre_head_940,timed_endpoints,8176
 mre_head_940,wire_length_um,60728.7
+mre_head_940p,bench_copy_rate_dr2_alone_lane0_pct,100
+mre_head_940p,bench_copy_rate_dr2_alone_lane1_pct,100
+mre_head_940p,bench_copy_rate_dr2_alone_lane2_pct,100
+mre_head_940p,bench_copy_rate_dr2_alone_lane3_pct,100
+mre_head_940p,bench_copy_rate_dr2_alone_pct,100
+mre_head_940p,bench_copy_rate_dr2_four_lane0_pct,100
+mre_head_940p,bench_copy_rate_dr2_four_lane1_pct,100
+mre_head_940p,bench_copy_rate_dr2_four_lane2_pct,100
+mre_head_940p,bench_copy_rate_dr2_four_lane3_pct,100
+mre_head_940p,bench_copy_rate_dr2_four_pct,100
+mre_head_940p,bench_copy_rate_dr2_two_lane0_pct,100
+mre_head_940p,bench_copy_rate_dr2_two_lane1_pct,100
+mre_head_940p,bench_copy_rate_dr2_two_pct,100
+mre_head_940p,bench_copy_rate_lane0_pct,100
+mre_head_940p,bench_copy_rate_lane1_pct,100
+mre_head_940p,bench_copy_rate_lane2_pct,100
+mre_head_940p,bench_copy_rate_lane3_pct,100
+mre_head_940p,bench_copy_rate_pct,100
+mre_head_940p,bench_copy_rate_pruning_alone_lane1_pct,100
+mre_head_940p,bench_copy_rate_pruning_alone_pct,100
+mre_head_940p,bench_copy_rate_pruning_lane0_pct,100
+mre_head_940p,bench_copy_rate_pruning_lane1_pct,100
+mre_head_940p,bench_copy_rate_pruning_lane2_pct,100
+mre_head_940p,bench_copy_rate_pruning_lane3_pct,100
+mre_head_940p,bench_copy_rate_pruning_pct,100
+mre_head_940p,bench_copy_rate_random_lane0_pct,100
+mre_head_940p,bench_copy_rate_random_lane1_pct,100
+mre_head_940p,bench_copy_rate_random_lane2_pct,100
+mre_head_940p,bench_copy_rate_random_lane3_pct,100
+mre_head_940p,bench_copy_rate_random_pct,100
+mre_head_940p,bench_cycles,13201
+mre_head_940p,bench_first_copy_cycles,12
+mre_head_940p,bench_intake_rate_dr2_four_pct,100
+mre_head_940p,bench_intake_rate_dr2_two_pct,100
+mre_head_940p,bench_intake_rate_dr3_pct,100
+mre_head_940p,bench_intake_rate_pct,100
+mre_head_940p,bench_intake_rate_pruning_pct,100
+mre_head_940p,bench_pruned_slots,256
+mre_head_940p,bench_workload_from_ns,9608
+mre_head_940p,bench_workload_to_ns,12533
+mre_head_940p,cell_area_um2,1070.87
+mre_head_940p,core_area_um2,4482.48
+mre_head_940p,die_area_um2,4928.04
+mre_head_940p,excepted_endpoints,0
+mre_head_940p,exceptions,2
+mre_head_940p,hold_slack_ns,0.008264
+mre_head_940p,period_ns,0.94
+mre_head_940p,power_mw,25.5895
+mre_head_940p,setup_slack_ns,0.007669
+mre_head_940p,synth_cells,3573
+mre_head_940p,timed_endpoints,8176
+mre_head_940p,wire_length_um,60728.7
 mre_lane,bench_copy_rate_dr2_alone_lane0_pct,100
 mre_lane,bench_copy_rate_dr2_alone_lane1_pct,100
 mre_lane,bench_copy_rate_dr2_alone_lane2_pct,100
@@ -171,6 +223,58 @@ mre_lane_940,setup_slack_ns,0.001633
 mre_lane_940,synth_cells,14122
 mre_lane_940,timed_endpoints,21312
 mre_lane_940,wire_length_um,150426
+mre_lane_940p,bench_copy_rate_dr2_alone_lane0_pct,100
+mre_lane_940p,bench_copy_rate_dr2_alone_lane1_pct,100
+mre_lane_940p,bench_copy_rate_dr2_alone_lane2_pct,100
+mre_lane_940p,bench_copy_rate_dr2_alone_lane3_pct,100
+mre_lane_940p,bench_copy_rate_dr2_alone_pct,100
+mre_lane_940p,bench_copy_rate_dr2_four_lane0_pct,100
+mre_lane_940p,bench_copy_rate_dr2_four_lane1_pct,100
+mre_lane_940p,bench_copy_rate_dr2_four_lane2_pct,100
+mre_lane_940p,bench_copy_rate_dr2_four_lane3_pct,100
+mre_lane_940p,bench_copy_rate_dr2_four_pct,100
+mre_lane_940p,bench_copy_rate_dr2_two_lane0_pct,100
+mre_lane_940p,bench_copy_rate_dr2_two_lane1_pct,100
+mre_lane_940p,bench_copy_rate_dr2_two_pct,100
+mre_lane_940p,bench_copy_rate_lane0_pct,100
+mre_lane_940p,bench_copy_rate_lane1_pct,100
+mre_lane_940p,bench_copy_rate_lane2_pct,100
+mre_lane_940p,bench_copy_rate_lane3_pct,100
+mre_lane_940p,bench_copy_rate_pct,100
+mre_lane_940p,bench_copy_rate_pruning_alone_lane1_pct,100
+mre_lane_940p,bench_copy_rate_pruning_alone_pct,100
+mre_lane_940p,bench_copy_rate_pruning_lane0_pct,100
+mre_lane_940p,bench_copy_rate_pruning_lane1_pct,100
+mre_lane_940p,bench_copy_rate_pruning_lane2_pct,100
+mre_lane_940p,bench_copy_rate_pruning_lane3_pct,100
+mre_lane_940p,bench_copy_rate_pruning_pct,100
+mre_lane_940p,bench_copy_rate_random_lane0_pct,100
+mre_lane_940p,bench_copy_rate_random_lane1_pct,100
+mre_lane_940p,bench_copy_rate_random_lane2_pct,100
+mre_lane_940p,bench_copy_rate_random_lane3_pct,100
+mre_lane_940p,bench_copy_rate_random_pct,100
+mre_lane_940p,bench_cycles,13201
+mre_lane_940p,bench_first_copy_cycles,12
+mre_lane_940p,bench_intake_rate_dr2_four_pct,100
+mre_lane_940p,bench_intake_rate_dr2_two_pct,100
+mre_lane_940p,bench_intake_rate_dr3_pct,100
+mre_lane_940p,bench_intake_rate_pct,100
+mre_lane_940p,bench_intake_rate_pruning_pct,100
+mre_lane_940p,bench_pruned_slots,256
+mre_lane_940p,bench_workload_from_ns,9608
+mre_lane_940p,bench_workload_to_ns,12533
+mre_lane_940p,cell_area_um2,3313.71
+mre_lane_940p,core_area_um2,13456.5
+mre_lane_940p,die_area_um2,14174.6
+mre_lane_940p,excepted_endpoints,0
+mre_lane_940p,exceptions,2
+mre_lane_940p,hold_slack_ns,0.00253
+mre_lane_940p,period_ns,0.94
+mre_lane_940p,power_mw,43.4228
+mre_lane_940p,setup_slack_ns,0.001877
+mre_lane_940p,synth_cells,14303
+mre_lane_940p,timed_endpoints,21320
+mre_lane_940p,wire_length_um,159558
 mre_top,bench_copy_rate_dr2_alone_lane0_pct,100
 mre_top,bench_copy_rate_dr2_alone_lane1_pct,100
 mre_top,bench_copy_rate_dr2_alone_lane2_pct,100
@@ -257,3 +361,55 @@ mre_top_940,setup_slack_ns,0.000717
 mre_top_940,synth_cells,5517
 mre_top_940,timed_endpoints,13272
 mre_top_940,wire_length_um,502507
+mre_top_940p,bench_copy_rate_dr2_alone_lane0_pct,100
+mre_top_940p,bench_copy_rate_dr2_alone_lane1_pct,100
+mre_top_940p,bench_copy_rate_dr2_alone_lane2_pct,100
+mre_top_940p,bench_copy_rate_dr2_alone_lane3_pct,100
+mre_top_940p,bench_copy_rate_dr2_alone_pct,100
+mre_top_940p,bench_copy_rate_dr2_four_lane0_pct,100
+mre_top_940p,bench_copy_rate_dr2_four_lane1_pct,100
+mre_top_940p,bench_copy_rate_dr2_four_lane2_pct,100
+mre_top_940p,bench_copy_rate_dr2_four_lane3_pct,100
+mre_top_940p,bench_copy_rate_dr2_four_pct,100
+mre_top_940p,bench_copy_rate_dr2_two_lane0_pct,100
+mre_top_940p,bench_copy_rate_dr2_two_lane1_pct,100
+mre_top_940p,bench_copy_rate_dr2_two_pct,100
+mre_top_940p,bench_copy_rate_lane0_pct,100
+mre_top_940p,bench_copy_rate_lane1_pct,100
+mre_top_940p,bench_copy_rate_lane2_pct,100
+mre_top_940p,bench_copy_rate_lane3_pct,100
+mre_top_940p,bench_copy_rate_pct,100
+mre_top_940p,bench_copy_rate_pruning_alone_lane1_pct,100
+mre_top_940p,bench_copy_rate_pruning_alone_pct,100
+mre_top_940p,bench_copy_rate_pruning_lane0_pct,100
+mre_top_940p,bench_copy_rate_pruning_lane1_pct,100
+mre_top_940p,bench_copy_rate_pruning_lane2_pct,100
+mre_top_940p,bench_copy_rate_pruning_lane3_pct,100
+mre_top_940p,bench_copy_rate_pruning_pct,100
+mre_top_940p,bench_copy_rate_random_lane0_pct,100
+mre_top_940p,bench_copy_rate_random_lane1_pct,100
+mre_top_940p,bench_copy_rate_random_lane2_pct,100
+mre_top_940p,bench_copy_rate_random_lane3_pct,100
+mre_top_940p,bench_copy_rate_random_pct,100
+mre_top_940p,bench_cycles,13201
+mre_top_940p,bench_first_copy_cycles,12
+mre_top_940p,bench_intake_rate_dr2_four_pct,100
+mre_top_940p,bench_intake_rate_dr2_two_pct,100
+mre_top_940p,bench_intake_rate_dr3_pct,100
+mre_top_940p,bench_intake_rate_pct,100
+mre_top_940p,bench_intake_rate_pruning_pct,100
+mre_top_940p,bench_pruned_slots,256
+mre_top_940p,bench_workload_from_ns,9608
+mre_top_940p,bench_workload_to_ns,12533
+mre_top_940p,cell_area_um2,2117.54
+mre_top_940p,core_area_um2,102951
+mre_top_940p,die_area_um2,104285
+mre_top_940p,excepted_endpoints,0
+mre_top_940p,exceptions,2
+mre_top_940p,hold_slack_ns,0.000914
+mre_top_940p,period_ns,0.94
+mre_top_940p,power_mw,203.797
+mre_top_940p,setup_slack_ns,0.005811
+mre_top_940p,synth_cells,5527
+mre_top_940p,timed_endpoints,13272
+mre_top_940p,wire_length_um,502783
