@@ -239,6 +239,19 @@ setup uncertainty, with ideal clocks before the clock tree.
      - pass
      - 6 cells changed at 975 (head); 2, 24, 162 at 940
      - `013 release 1.1`_
+   * - 014
+     - cf38ea8
+     - every level
+     - the 940 ps revision with pruning: functional ECO rounds of the lane
+       and the top on run 013's 940 ps databases, SIGNOFF PASS at every
+       level and every own check of the revision passing; flat setup +4.0
+     - +1.9, +7.7, +5.8
+     - 0
+     - +2.5, +8.3, +0.9 FF
+     - as run 013
+     - pass
+     - 398 cells changed (lane, two rounds), 0 (head), 24 (top)
+     - `014 pruning 940p`_
 
 .. _001 first placement: 001_first_placement.rst
 .. _002 top scan ports: 002_top_scan_ports.rst
@@ -253,3 +266,4 @@ setup uncertainty, with ideal clocks before the clock tree.
 .. _011 eco 940: 011_eco_940.rst
 .. _012 release 1.0: 012_release_1_0.rst
 .. _013 release 1.1: 013_release_1_1.rst
+.. _014 pruning 940p: 014_pruning_940p.rst
