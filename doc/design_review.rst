@@ -16,7 +16,9 @@ sim-verilator-all``), and again in every sign-off bench run since. As of
 run 013, the clean ``make signoff`` of release 1.1 at commit c56793f with
 SIGNOFF PASS at every level of both revisions and every own check
 passing, DR1 to DR12 and the last row are closed, and DR13 (global-route
-overflow) is open.
+overflow) is open. DR14 to DR18 concern the 940 ps revision with pruning,
+and are closed by run 014 (``make signoff-940p`` at commit cf38ea8, SIGNOFF
+PASS at every level of that revision).
 
 .. list-table::
    :header-rows: 1
@@ -212,8 +214,8 @@ overflow) is open.
        hand-off. It is proved against the patched RTL. The 975 ps and
        940 ps revisions, their rounds and their proofs are unchanged.
      - ``make signoff-940p``: the equivalence jobs of the lane's and the
-       top's last rounds against the patched RTL, and against the frozen
-       RTL, which must fail (run 014).
+       top's last rounds against the patched RTL pass, and against the
+       frozen RTL they fail, as they must (run 014). Closed.
    * - DR15
      - The member count exists only in R2, as a 128:1 select that nothing
        registers. A compare in R3 reads the next slot's count (k = 2,
@@ -228,8 +230,9 @@ overflow) is open.
        trial round on a copy gives the cell count first
        (``make eco-940p-trial``).
      - The testbench's directed case with consecutive slots of different
-       counts and the ingress port at j = count - 1 and j = count, and
-       ``make check-eco-budget-940p`` on the rounds (run 014).
+       counts and the ingress port at j = count - 1 and j = count (run
+       ``pruning``), and ``make check-eco-budget-940p``: 398 of the lane's
+       763 cells in its two rounds (run 014). Closed.
    * - DR16
      - Synthesis writes plain flip-flops, and the flow swaps and stitches
        scan flops after placement. The round has neither step, and the
@@ -240,8 +243,9 @@ overflow) is open.
        into the nearest chain after its nearest scan flop, and the
        chains stay under 400. The scan shift and four-state reset checks
        run on the revision's routed netlists.
-     - ``make check-940p-scan`` and ``make check-940p-xprop``, with the
-       chain lengths printed (run 014).
+     - ``make check-940p-scan`` and ``make check-940p-xprop`` pass on the
+       rounds' netlists, with the two registers on chains 1 and 4, now 336
+       flops long (run 014). Closed.
    * - DR17
      - The first frozen table listed the added flip-flops under except
        without keeping the clock tree, so the except guarded nothing and
@@ -250,8 +254,8 @@ overflow) is open.
      - The revision's frozen tables keep ports, pins, pin order, outline,
        placement and clock tree, and list the added cells and flip-flops
        and the removed gates under except, with a written reason.
-     - The revision's whole sign-off at every level with its frozen
-       table (run 014).
+     - The revision's whole sign-off at every level passes its frozen
+       table (run 014). Closed.
    * - DR18
      - The ID register read the same in every revision, so software could
        not tell whether pruning is present, and a driver that relied on
@@ -262,7 +266,7 @@ overflow) is open.
        round.
      - The patched testbench reads version 2, and the frozen testbench
        fails on the patched RTL at that read (``make
-       check-940p-benches``, run 014).
+       check-940p-benches``, run 014). Closed.
    * - none
      - Copy and ready outputs were said to miss their 40% and 50%
        budgets once 500 ps of clock insertion was added.

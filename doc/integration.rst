@@ -319,7 +319,9 @@ file of the hand-off is missing or of unknown origin.
        checks on the revision, and signs each level off whole with
        ``signoff/LEVEL_940p.toml`` in ``build/signoff_940p/LEVEL``. The head
        keeps the ECO revision's database. ``make handoff
-       HANDOFF_REVISION=940p`` then writes build/handoff/940p.
+       HANDOFF_REVISION=940p`` then writes build/handoff/940p. Run 014
+       signed this revision off at every level on release 1.1's databases
+       and wrote its hand-off. It is not yet part of a release.
 
 The ECO revision and the head's round at 975 ps keep the partitions'
 abstracts of the flow, because the rounds keep every outline and pin.

@@ -266,7 +266,10 @@ the setup uncertainty of 28.2 ps and a flop setup of about 18 ps, about
 mux levels. The compare needs an XNOR, an AND of 8, the count mask, an OR
 of 16 and the slot's enable, about six gate levels, and its other inputs
 start earlier: the ingress port register at its clock-to-output and the
-count mask at the count select, as for the live mask (estimate).
+count mask at the count select, as for the live mask (estimate). In run
+014 the worst path into the prune register starts at the count address
+register and has +21.5 ps at SS, and the live mask's worst +10.7 ps,
+timed by the layout tool on sign-off's parasitics.
 
 Walker and order
 ~~~~~~~~~~~~~~~~
