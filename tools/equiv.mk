@@ -65,11 +65,16 @@ $(addprefix equiv-eco-job-,$(EQUIV_LEVELS)): equiv-eco-job-%:
 EQUIV_MUTANT ?= counter_gate_110
 mutant_dir = build/equiv_mutant/$(1)
 define mutant_netlist
-env SYNTH_EXE=$(SYNTH_EXE) VT_FLAVOURS="$(VT_FLAVOURS)" \
+env SYNTH_EXE=$(SYNTH_EXE) VT_FLAVOURS="$(VT_FLAVOURS)" MUTANT_BOXES="$(EQUIV_MUTANT_BOXES)" \
   bash tools/equiv/mutant_netlist.sh tests/cases/mutants/$(1).sed $(call mutant_dir,$(1))
 endef
 
+# A mutant inside the head is proved with the head synthesized into the top and left open in the
+# reference (EQUIV_MUTANT_BOXES=mre_lane), with the head's SRAM among the libraries.
+EQUIV_MUTANT_BOXES ?= mre_head mre_lane
 .PHONY: equiv-mutant equiv-mutant-case
+equiv-mutant: EQUIV_BOXES_mre_top = $(EQUIV_MUTANT_BOXES)
+equiv-mutant: EQUIV_SRAMS_mre_top = $(if $(filter mre_head,$(EQUIV_MUTANT_BOXES)),,fakeram7_256x34)
 equiv-mutant: EQUIV_SYNTH_DIR = $(call mutant_dir,$(EQUIV_MUTANT))/synth
 equiv-mutant:
 	$(call mutant_netlist,$(EQUIV_MUTANT))

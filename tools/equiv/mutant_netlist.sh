@@ -3,7 +3,8 @@
 set -u
 
 # Arguments: the edit (a sed script whose first line names the source it changes), and the work
-# folder. The top is synthesized as build/synth has it, from a copy of its sources.
+# folder. The top is synthesized as build/synth has it, from a copy of its sources, with the
+# partitions that MUTANT_BOXES names as black boxes (both by default).
 edit=$1
 work=$2
 source=$(head -1 "$edit" | sed 's/^# *//')
@@ -37,7 +38,7 @@ done < flow/mre_top/rtl.f > "$work/rtl.f"
 
 echo "mutant: synthesis of mre_top with $edit, log $work/synth/mre_top.log"
 if ! "${SYNTH_EXE:-gatesyn}" tools/synth.tcl mre_top "$work/rtl.f" constraints/mre_top.sdc "$work/synth" \
-    flow/common/dont_use.txt "${VT_FLAVOURS:-RVT LVT}" mre_lane mre_head > "$work/synth/mre_top.log" 2>&1; then
+    flow/common/dont_use.txt "${VT_FLAVOURS:-RVT LVT}" ${MUTANT_BOXES:-mre_lane mre_head} > "$work/synth/mre_top.log" 2>&1; then
   tail -20 "$work/synth/mre_top.log"
   echo "mutant: synthesis failed"
   exit 5
