@@ -273,6 +273,9 @@ Not run or unmet
   after drops are checked only through the grant rate; the first access
   after a core reset is printed, not bounded.
 - Head mutant 1 (``op_read_q`` held at 1 in ``issue_read``) survives, as
-  in release 1.1. By reasoning and without a proof, the top takes LAG list
-  data only for a read, so no port shows it. Top mutant 110 survives as
-  before.
+  in release 1.1. By reasoning the top takes LAG list data only for a
+  read, so no port shows it, but that is not proved: ``make equiv-mutant
+  EQUIV_MUTANT=head_issue_read_1 EQUIV_MUTANT_BOXES=mre_lane`` (the head
+  synthesized into the top, registers free) reports NOT-EQUIVALENT at
+  ``s_axi_rdata[15]`` in 10 s, from a start state that the reset may not
+  reach. No test catches the mutant. Top mutant 110 survives as before.
