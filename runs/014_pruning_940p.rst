@@ -17,7 +17,11 @@ SIGNOFF PASS at mre_lane (29 checks), mre_head (29) and mre_top (30),
 every own check of the revision passing, and ``make handoff
 HANDOFF_REVISION=940p`` then wrote build/handoff/940p from these results
 (manifest: commit cf38ea8, no uncommitted changes, "Signed off: every
-level").
+level"). Sign-off with its release bars (``signoff run
+signoff/LEVEL_940p.toml --release``, each level whole, one at a time,
+in the same build, not part of make) then gave SIGNOFF PASS at every
+level, with the record check against this run's figures: 30, 30 and 31
+checks in 6, 2 and 21 minutes.
 
 The patch
 ---------
