@@ -5,7 +5,6 @@
 # flop, the clock of the nearest register that shares their clock in the changed netlist, and a
 # place in the nearest scan chain.
 set patch_block [ord::get_db_block]
-set patch_db [ord::get_db]
 set patch_cells {}
 set patch_flops {}
 set patch_removed {}

@@ -261,7 +261,6 @@ def main():
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
 
-    library = {}
     paths = []
     for pattern in args.liberty:
         paths += sorted(glob.glob(pattern))
@@ -454,10 +453,10 @@ def main():
     def rectify(point):
         before = old_value(old_points[point])
         after = new_value(new_points[point])
-        for inverted in (False, True):
+        for negated in (False, True):
             for value, candidates in by_value.items():
                 for cell, function in gates:
-                    if function(before, value ^ mask if inverted else value) != after:
+                    if function(before, value ^ mask if negated else value) != after:
                         continue
 
                     # Patterns where the operand decides the output must be many, or a net that
@@ -469,9 +468,9 @@ def main():
                     # which can come from far away: old | ~s is NAND(~old, s), old & ~s is
                     # NOR(~old, s), and old ^ ~s is XNOR(old, s).
                     first = ('old', old_points[point])
-                    if inverted and 'XOR' in cell:
+                    if negated and 'XOR' in cell:
                         cell = 'XNOR2x2_ASAP7_75t_R'
-                    elif inverted:
+                    elif negated:
                         cell = 'NAND2x1_ASAP7_75t_R' if 'OR' in cell else 'NOR2x1_ASAP7_75t_R'
                         first = ('new', new_net())
                         cells.append((f'{args.prefix}{len(cells) + 1}', 'INVx1_ASAP7_75t_R',
@@ -479,7 +478,7 @@ def main():
                     target = ('new', new_net())
                     cells.append((f'{args.prefix}{len(cells) + 1}', cell,
                                   {'A': first, 'B': ('old', candidates[0]), 'Y': target}))
-                    say(f'rectified: {point[0]} {point[1]} by {cell} with {"inverted " if inverted else ""}'
+                    say(f'rectified: {point[0]} {point[1]} by {cell} with {"inverted " if negated else ""}'
                         f'{candidates[0]}')
                     return target
         return None
