@@ -18,7 +18,9 @@ SIGNOFF PASS at every level of both revisions and every own check
 passing, DR1 to DR12 and the last row are closed, and DR13 (global-route
 overflow) is open. DR14 to DR18 concern the 940 ps revision with pruning,
 and are closed by run 014 (``make signoff-940p`` at commit cf38ea8, SIGNOFF
-PASS at every level of that revision).
+PASS at every level of that revision). Run 015, the clean ``make signoff``
+of release 1.2 at commit 55c8f0a, passed the same checks for all three
+revisions with the same figures, and leaves the rows as they were.
 
 .. list-table::
    :header-rows: 1

@@ -320,14 +320,16 @@ file of the hand-off is missing or of unknown origin.
        ``signoff/LEVEL_940p.toml`` in ``build/signoff_940p/LEVEL``. The head
        keeps the ECO revision's database. ``make handoff
        HANDOFF_REVISION=940p`` then writes build/handoff/940p. Run 014
-       signed this revision off at every level on release 1.1's databases
-       and wrote its hand-off. It is not yet part of a release.
+       signed this revision off at every level on release 1.1's databases,
+       and run 015 from a clean build, as part of release 1.2.
 
 The ECO revision and the head's round at 975 ps keep the partitions'
 abstracts of the flow, because the rounds keep every outline and pin.
-Release 1.1 is commit c56793f. Its ``make signoff`` from a clean checkout
-gave SIGNOFF PASS at every level of both revisions with every own check
-passing, and ``make handoff`` wrote both from that run (run 013). Both
-revisions are signed off. Release 1.0 (commit 843396d, run 012) signed off
-the ECO revision alone, because flat timing through the hierarchy missed
-setup by 15.3 ps on ``ing0_valid`` into the head at 975 ps.
+Release 1.2 is commit 55c8f0a. Its ``make signoff`` from a clean checkout
+gave SIGNOFF PASS at every level of all three revisions with every own
+check passing, and ``make handoff`` wrote the three hand-offs from that run
+(run 015). All three revisions are signed off. Release 1.1 (commit
+c56793f, run 013) holds the first two, without pruning. Release 1.0
+(commit 843396d, run 012) signed off the ECO revision alone, because flat
+timing through the hierarchy missed setup by 15.3 ps on ``ing0_valid``
+into the head at 975 ps.

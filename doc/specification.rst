@@ -58,8 +58,10 @@ c56793f, whose ``make signoff`` from a clean checkout signed off both
 revisions (run 013). Its routed databases are the start of every timing
 ECO round towards 940 ps, which may size, swap flavours, buffer and move
 cells but keeps the ports, logic, pins, outlines, macros, power grid and
-clock tree. Release 1.1 is commit c56793f. Release 1.0 (commit 843396d,
-run 012) signed off the 940 ps revision alone. The levels as routed at
+clock tree. Release 1.2 is commit 55c8f0a, whose ``make signoff`` from a
+clean checkout signed off all three revisions, the 940 ps revision with
+pruning included (run 015). Release 1.1 is commit c56793f. Release 1.0
+(commit 843396d, run 012) signed off the 940 ps revision alone. The levels as routed at
 975 ps are given below. Utilization counts cells, tap cells and macros over
 the core, as sign-off measures it.
 

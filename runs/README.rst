@@ -252,6 +252,21 @@ setup uncertainty, with ideal clocks before the clock tree.
      - pass
      - 398 cells changed (lane, two rounds), 0 (head), 24 (top)
      - `014 pruning 940p`_
+   * - 015
+     - 55c8f0a
+     - every level
+     - release 1.2: clean ``make signoff`` of all three revisions, SIGNOFF
+       PASS at every level and every own check passing; every recorded
+       figure as in runs 013 and 014
+     - 975: +5.5, +4.7, +9.4; 940: +1.6, +7.7, +0.7; 940p: +1.9, +7.7,
+       +5.8
+     - 0
+     - 975: +4.0, +9.1, +0.9 FF; 940: +2.6, +8.3, +0.9 FF; 940p: +2.5,
+       +8.3, +0.9 FF
+     - 0, 271, 129
+     - pass
+     - as runs 013 and 014
+     - `015 release 1.2`_
 
 .. _001 first placement: 001_first_placement.rst
 .. _002 top scan ports: 002_top_scan_ports.rst
@@ -267,3 +282,4 @@ setup uncertainty, with ideal clocks before the clock tree.
 .. _012 release 1.0: 012_release_1_0.rst
 .. _013 release 1.1: 013_release_1_1.rst
 .. _014 pruning 940p: 014_pruning_940p.rst
+.. _015 release 1.2: 015_release_1_2.rst
