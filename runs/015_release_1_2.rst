@@ -79,6 +79,18 @@ runs 013 and 014 were not kept, so they could not be compared byte for
 byte; the hand-off manifests below now give their SHA-256 prefixes for
 the next run to compare.
 
+The revision with pruning as this run drew it, the cells that the change
+added marked in red, the head having none (the same files as run 014's):
+
+.. image:: img/014_mre_lane_940p.png
+   :width: 240
+
+.. image:: img/014_mre_head_940p.png
+   :width: 240
+
+.. image:: img/014_mre_top_940p.png
+   :width: 480
+
 Own checks, as make printed them::
 
   check-flow-signoff: pass
