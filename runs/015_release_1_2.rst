@@ -157,13 +157,35 @@ Revision   Level     DEF               Netlist
 The head's files are the same in the 940 ps revision and the revision with
 pruning, as they must be: the head keeps its 940 ps database.
 
+Release bars
+------------
+
+After the hand-offs, sign-off ran once more for every level of every
+revision with its release bars (``signoff run signoff/LEVEL.toml
+--release``, and the same for ``LEVEL_940.toml`` and ``LEVEL_940p.toml``),
+each whole, one at a time, in this run's build, each with its own
+``--out``. These add the record check, which compares every figure with
+runs/signoff.csv, and leave nothing open. Every run gave SIGNOFF PASS:
+
+=================  =========  =========  =========
+Revision           mre_lane   mre_head   mre_top
+=================  =========  =========  =========
+975 ps             29 checks  30 checks  30 checks
+940 ps             30 checks  30 checks  31 checks
+940 ps, pruning    30 checks  30 checks  31 checks
+=================  =========  =========  =========
+
+They took 6, 2 and 19 minutes at 975 ps, 5, 2 and 22 at 940 ps, and 6, 3
+and 25 with pruning. The clean-clone CI of commit b997e08 ran beside the
+first of them.
+
 Not run or unmet
 ----------------
 
 - Global-route overflow of the head (271 tracks) and the top (129), which
   detailed routing clears (DR13).
 - ``make signoff`` runs no release bars; the runs above were started by
-  hand.
+  hand, in this run's build.
 - Mutant 1 of the head's draw and mutant 110 at the top survive, as in
   runs 013 and 014. A trial of the equivalence checker in its reset mode
   on mutant 1 (both resets held 8 cycles, both clocks, the lanes boxed)
