@@ -61,9 +61,9 @@ cells but keeps the ports, logic, pins, outlines, macros, power grid and
 clock tree. Release 1.2 is commit 55c8f0a, whose ``make signoff`` from a
 clean checkout signed off all three revisions, the 940 ps revision with
 pruning included (run 015). Release 1.1 is commit c56793f. Release 1.0
-(commit 843396d, run 012) signed off the 940 ps revision alone. The levels as routed at
-975 ps are given below. Utilization counts cells, tap cells and macros over
-the core, as sign-off measures it.
+(commit 843396d, run 012) signed off the 940 ps revision alone. The levels
+as routed at 975 ps are given below. Utilization counts cells, tap cells
+and macros over the core, as sign-off measures it.
 
 ========  ================  ==========  ============  ===========
 Level     Die (um)          Area (um2)  Cells routed  Utilization

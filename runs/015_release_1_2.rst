@@ -50,7 +50,7 @@ Results
      -
      - not equivalent (6 s), as required
 
-The checks not applicable at each level were those of runs 013 and 014:
+The checks that sign-off found not applicable, as this run's log gives them:
 antenna (the kit has no antenna rules), rebuilt (no such view is
 listed), faults (no fault is listed for the run), record (figures written,
 not compared, under ``--record``), levels at the partitions (no macro is a
@@ -60,8 +60,7 @@ configurations freeze nothing because they keep the flow's databases.
 ``--record`` left runs/signoff.csv unchanged: every figure that sign-off
 writes, at every level of every revision, is the same as in runs 013 and
 014. The setup, hold, power, IR, cell and bench figures of the README are
-therefore those of runs 013 and 014, and this run confirms them from a
-clean build.
+those that this run wrote, equal to those of runs 013 and 014.
 
 Coverage and mutants are not among the recorded figures. Read from this
 run's reports, they are as in runs 013 and 014: through the top, 100% of
