@@ -62,3 +62,26 @@ endef
 define route_excerpts
 sh tools/route_excerpts.sh $(1) $(2) $(3)
 endef
+
+# Synthesize level $(1) from the file list $(2) with the constraints $(3) into the folder $(4), in
+# the flavours $(5), with black boxes $(6): a build variant of its own
+define synthesize_variant
+mkdir -p $(4)
+$(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) $(4) flow/common/dont_use.txt "$(5)" $(6) \
+  > $(4)/$(1).log 2>&1 || { tail -30 $(4)/$(1).log; exit 1; }
+tail -3 $(4)/$(1).log
+endef
+
+# OpenROAD-flow-scripts with the settings file $(1), whose results folder is $(2), on $(3) threads,
+# for the make targets $(4), with the routed repair's arguments $(5): a build variant of its own.
+# Its netlist and constraints are copied into the results folder first and marked as old.
+define orfs_variant
+$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(1)) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(3) PNR_CTS_ARGS="$(PNR_CTS_ARGS)" \
+  PNR_ROUTED_REPAIR_TCL=$(PNR_ROUTED_REPAIR_TCL) PNR_ROUTED_REPAIR_ARGS="$(5)" \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+  -o $(abspath $(2))/1_2_yosys.v \
+  -o $(abspath $(2))/1_2_yosys.sdc \
+  $(4)
+endef
