@@ -8,6 +8,7 @@ SIGNOFF ?= signoff
 
 include flow/flow.mk
 include eco/pruning.mk
+include 940b/revision.mk
 include tools/sim.mk
 include tools/equiv.mk
 include scripts/checks.mk
