@@ -49,8 +49,8 @@ if {![llength $points]} {
   error "spares: no points to reach"
 }
 
-# Groups stand only at points SPARE_CLEARANCE um or more from every macro, out of the mouths of
-# the SRAMs' pin channels, where the pin wires fan out.
+# Groups stand only at points SPARE_CLEARANCE um or more from every macro, away from the SRAMs'
+# pin edges, where the pin wires fan out.
 set clearance [expr {[info exists ::env(SPARE_CLEARANCE)] ? $::env(SPARE_CLEARANCE) : 0.0}]
 set macros {}
 foreach inst [$block getInsts] {
@@ -59,10 +59,30 @@ foreach inst [$block getInsts] {
   lappend macros [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
+# Keep groups out of the channels between facing macros less than 8 um apart, and out of the
+# channels' mouths for twice SPARE_CLEARANCE beyond their ends.
+set channels {}
+foreach a $macros {
+  foreach b $macros {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    set gap [expr {$bx0 - $ax1}]
+    if {$gap <= 0 || $gap >= 8.0 || $by0 >= $ay1 || $ay0 >= $by1} continue
+    lappend channels [list [expr {$ax1 - 2.0}] [expr {min($ay0, $by0) - 2 * $clearance}] \
+      [expr {$bx0 + 2.0}] [expr {max($ay1, $by1) + 2 * $clearance}]]
+  }
+}
 set sites {}
 foreach point $points {
   lassign $point x y
   set clear 1
+  foreach channel $channels {
+    lassign $channel cx0 cy0 cx1 cy1
+    if {$x >= $cx0 && $x <= $cx1 && $y >= $cy0 && $y <= $cy1} {
+      set clear 0
+      break
+    }
+  }
   foreach macro $macros {
     lassign $macro mx0 my0 mx1 my1
     set dx [expr {max($mx0 - $x, 0.0, $x - $mx1)}]

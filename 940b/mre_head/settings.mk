@@ -24,13 +24,13 @@ export MACRO_HALO_Y = 3.24
 # SLVT beside RVT and LVT for the repairs
 export ASAP7_USE_VT = RVT LVT SLVT
 
-# Spare groups within 15 um of every row point and 6 um or more from the SRAMs, out of the mouths
-# of their pin channels, inserted before the chains are stitched and held through global
+# Spare groups within 15 um of every row point, 4 um or more from the SRAMs and 8 um or more from
+# the ends of their pin channels, inserted before the chains are stitched and held through global
 # placement
 export SPARE_REACH = 15
 export SPARE_MARGIN = 1.5
 export SPARE_REACH_OF = rows
-export SPARE_CLEARANCE = 6.0
+export SPARE_CLEARANCE = 4.0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BASE_DIR)/common/after_rough_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(BASE_DIR)/common/after_global_place.tcl
 

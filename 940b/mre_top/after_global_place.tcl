@@ -2,6 +2,17 @@
 
 source $::env(LEVEL_DIR)/geometry.tcl
 
+# Release the tap registers and their inverters for legalization, each in its lane's tap group.
+# They join the group only now, since a group of fixed cells alone stopped global placement.
+foreach entry $::tap_cells {
+  lassign $entry name group_name
+  set inst [[ord::get_db_block] findInst $name]
+  $inst setPlacementStatus PLACED
+  if {[$inst getGroup] eq "NULL"} {
+    [[ord::get_db_block] findGroup $group_name] addInst $inst
+  }
+}
+
 # Groups in the copy strip over the lanes and the ingress strip under the head get no flop,
 # because those strips hold no registers and the core chains have little room left.
 lassign [top_box u_lane0] lanes_left - - lane_top
