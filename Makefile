@@ -23,6 +23,7 @@ help:
 	@echo "                        and by a functional ECO at 940 ps with pruning, signed off whole, and the own checks"
 	@echo "make signoff-940        the 940 ps revision by ECO rounds, signed off whole, flat and IR checks"
 	@echo "make signoff-940p       the 940 ps revision with pruning: patch, rounds, proofs, checks, sign-off"
+	@echo "make signoff-940b       the 940 ps base revision: its own layout of every level, proofs, checks, sign-off"
 	@echo "make eco-940p-trial     the pruning rounds of the lane and the top on a copy, for the cell count"
 	@echo "make sim-verilator-all  every testbench run on the RTL"
 	@echo "make place-LEVEL        synthesis and layout of a level through placement"
@@ -66,7 +67,7 @@ ci-layout: check-global-place-mre_lane check-global-place-cases place-mre_lane e
 ci-checks: check-floorplan-cases check-latency check-latency-case check-xprop check-xprop-case check-vt-cases check-ir-split-case \
     check-scan-mre_lane check-scan-cases-mre_lane check-handoff-case
 
-ci: function function-940p ci-layout ci-checks
+ci: function function-940p function-940b ci-layout ci-checks
 
 # Every level from the sources to GDS, the head's timing round at 975 ps, each level signed off
 # whole in turn with its figures recorded, then the flow's routed timing against sign-off's, the

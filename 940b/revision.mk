@@ -54,12 +54,9 @@ sim-940b: patch-940b
 	$(MAKE) --no-print-directory SIM_RTL_DIR=$(BASE_SOURCES)/rtl SIM_TB_DIR=$(BASE_SOURCES)/tb \
 	  SIM_BUILD=$(BASE_HOME)/tb SIM_PERIOD_NS=0.94 SIM_RUNS="$(PRUNING_SIM_RUNS)" sim-verilator-all
 
-# lock, design and bench of every level of the revision, for every landing
+# lock, design and bench of the revision at the top, for every landing
 function-940b: patch-940b
-	for level in mre_lane mre_head mre_top; do \
-	  $(SIGNOFF) run signoff/$${level}_$(BASE).toml --only lock,design,bench \
-	    --out $(SIGNOFF_940B)/$$level.function || exit 1; \
-	done
+	$(SIGNOFF) run signoff/mre_top_$(BASE).toml --only lock,design,bench --out $(SIGNOFF_940B)/mre_top.function
 
 # Keep the generated file lists and constraints, which make would take for intermediate files.
 .PRECIOUS: $(BASE_HOME)/%.f $(BASE_HOME)/constraints/%.sdc
@@ -130,3 +127,75 @@ $(BASE_HOME)/%/views/%.lef: $(BASE_HOME)/%/final.def flow/common/views.tcl
 	  FINAL_DB=$(call base_results,$*)/6_final.odb VIEW_DIR=$(abspath $(dir $@)) CORE_PERIOD=$(BASE_PERIOD)) || exit 1;)
 
 include $(BASE)/checks.mk
+
+# Each level's routed report (cells, flavours, chains) and netlist without filler and tap cells,
+# for the own checks
+.PHONY: base-reports
+$(BASE_HOME)/%/report.txt: $(SEQ_LIBS) base-reports
+	$(call pnr_script,flow/common/report_place.tcl,LEVEL=$* PLACED_DB=$(call base_results,$*)/6_final.odb \
+	  REPORT_OUTPUT=$(abspath $@) VIEW_LIBS="$(if $(filter mre_top,$*),$(foreach level,$(PARTITIONS),$(abspath \
+	  $(BASE_HOME)/$(level)/views/$(level)_slow.lib)))") > $(dir $@)report.log 2>&1 \
+	  || { tail -20 $(dir $@)report.log; exit 1; }
+	grep -v '^ *\(FILLER\|TAPCELL\|DECAP\)[A-Za-z0-9_]* [^ ]* ();$$' $(call base_results,$*)/6_final.v > $(dir $@)netlist.v
+
+.PHONY: check-940b-scan check-940b-xprop check-940b-vt check-940b-latency check-940b-spares check-940b-own
+
+# scan shift through every chain, on the routed netlists
+check-940b-scan: $(foreach level,$(LAYOUT_LEVELS),$(BASE_HOME)/$(level)/report.txt)
+	status=0; \
+	for level in $(LAYOUT_LEVELS); do \
+	  SCAN_SIM='$(CHECK_SCAN_SIM)' bash scripts/check_scan.sh $$level $(BASE_HOME)/$$level/netlist.v \
+	    build/checks_own/scan_$(BASE)/$$level $(BASE_HOME)/$$level/report.txt || status=1; \
+	done; \
+	exit $$status
+
+# four-state reset of the revision's RTL and of its routed netlists
+check-940b-xprop: $(foreach level,$(LAYOUT_LEVELS),$(BASE_HOME)/$(level)/report.txt)
+	status=0; \
+	XPROP_WORK=build/checks_own/xprop_$(BASE) XPROP_RTL_DIR=$(BASE_SOURCES)/rtl XPROP_SIM='$(CHECK_XPROP_SIM)' \
+	  bash scripts/check_xprop.sh rtl || status=1; \
+	XPROP_WORK=build/checks_own/xprop_$(BASE) XPROP_RTL_DIR=$(BASE_SOURCES)/rtl \
+	  XPROP_NETLISTS="$(foreach level,mre_top $(PARTITIONS),$(BASE_HOME)/$(level)/netlist.v)" \
+	  XPROP_GATE_SIM='$(CHECK_XPROP_GATE_SIM)' bash scripts/check_xprop.sh gates || status=1; \
+	exit $$status
+
+# utilization and SLVT share of the routed levels
+check-940b-vt: $(foreach level,$(LAYOUT_LEVELS),$(BASE_HOME)/$(level)/report.txt)
+	python3 scripts/check_vt.py --routed $(foreach level,$(LAYOUT_LEVELS),$(level)=$(BASE_HOME)/$(level)/report.txt)
+
+# lane latency on the revision's RTL
+check-940b-latency: patch-940b
+	LATENCY_WORK=build/checks_own/latency_$(BASE) LATENCY_RTL_DIR=$(BASE_SOURCES)/rtl \
+	  LATENCY_SIM='$(CHECK_LATENCY_SIM)' bash scripts/check_latency.sh
+
+# spare groups, chains and version ties on the final DEFs
+check-940b-spares:
+	$(MAKE) --no-print-directory -k SPARES_STAGE=final $(foreach level,$(LAYOUT_LEVELS),check-spares-940b-$(level))
+
+check-940b-own: check-940b-scan check-940b-xprop check-940b-vt check-940b-latency check-940b-spares
+
+# The revision's picture of each level, its spare cells and, at the top, its version ties marked
+.PHONY: image-940b
+image-940b:
+	mkdir -p $(BASE_HOME)/img
+	$(foreach level,$(LAYOUT_LEVELS),$(KLAYOUT_PYTHON) scripts/mark_image.py --gds $(call base_results,$(level))/6_final.gds \
+	  --def $(call base_results,$(level))/6_final.def --mark "spare_*" $(if $(filter mre_top,$(level)),"u_axi.u_version*") \
+	  --size $(if $(filter mre_top,$(level)),6,1.5) --out $(BASE_HOME)/img/$(level).png || exit 1;)
+
+# The revision from its sources: every level to GDS with its views, each level's netlist against
+# the revision's RTL, the own checks, each level signed off whole in turn with its figures
+# recorded, then flat timing at 940 ps and the IR-drop split.
+signoff-940b:
+	$(MAKE) final-940b-mre_lane views-940b-mre_lane final-940b-mre_head views-940b-mre_head
+	$(MAKE) final-940b-mre_top
+	status=0; \
+	$(MAKE) -k $(foreach level,$(LAYOUT_LEVELS),equiv-940b-$(level)) || status=1; \
+	$(MAKE) -k check-940b-own || status=1; \
+	for level in mre_lane mre_head mre_top; do \
+	  $(SIGNOFF) run signoff/$${level}_$(BASE).toml $(SIGNOFF_RECORD) --out $(SIGNOFF_940B)/$$level || status=1; \
+	done; \
+	CORE_PERIOD=940 $(FLAT_CHECK) --folders scripts/targets/flat_$(BASE).folders --work build/checks/flat_$(BASE) \
+	  || status=1; \
+	python3 scripts/check_ir_split.py $(foreach level,mre_lane mre_head mre_top,$(level)=$(SIGNOFF_940B)/$(level)) \
+	  || status=1; \
+	exit $$status

@@ -2,13 +2,14 @@
 
 # HANDOFF_REVISION selects the revision: 975 takes the flow's routed results with the head's
 # round at 975 ps and the top's GDS merged with it, 940 the last timing ECO round of each level
-# (ECO_ROUNDS, or ECO_LANE_ROUND and ECO_HEAD_ROUND, as eco/eco.mk takes them), and 940p the last
-# round of each level in the revision with pruning. Every level goes to build/handoff/REVISION/LEVEL.
+# (ECO_ROUNDS, or ECO_LANE_ROUND and ECO_HEAD_ROUND, as eco/eco.mk takes them), 940p the last
+# round of each level in the revision with pruning, and 940b the routed results of the 940 ps base
+# revision. Every level goes to build/handoff/REVISION/LEVEL.
 HANDOFF_REVISION ?= 975
 HANDOFF_HOME ?= build/handoff/$(HANDOFF_REVISION)
 HANDOFF_WORK = $(HANDOFF_HOME)/work
 # sign-off runs of the revision, as make signoff and make signoff-940 write them
-HANDOFF_SIGNOFF ?= $(if $(filter 940 940p,$(HANDOFF_REVISION)),build/signoff_$(HANDOFF_REVISION),build/signoff)
+HANDOFF_SIGNOFF ?= $(if $(filter 940 940p 940b,$(HANDOFF_REVISION)),build/signoff_$(HANDOFF_REVISION),build/signoff)
 HANDOFF_LEVELS = $(PARTITIONS) mre_top
 HANDOFF_MODES = func shift
 
@@ -32,13 +33,19 @@ handoff_def = $(call pruning_results,$(1))/6_final.def
 handoff_gds = $(call pruning_results,$(1))/6_final.gds
 handoff_netlist = $(call pruning_results,$(1))/6_final.v
 handoff_view_dir = $(call pruning_results,$(1))/views
+else ifeq ($(HANDOFF_REVISION),$(BASE))
+handoff_db = $(call base_results,$(1))/6_final.odb
+handoff_def = $(call base_results,$(1))/6_final.def
+handoff_gds = $(call base_results,$(1))/6_final.gds
+handoff_netlist = $(call base_results,$(1))/6_final.v
+handoff_view_dir = $(BASE_HOME)/$(1)/views
 else
-$(if $(filter handoff,$(MAKECMDGOALS)),$(error handoff: HANDOFF_REVISION is 975, 940 or 940p, not $(HANDOFF_REVISION)))
+$(if $(filter handoff,$(MAKECMDGOALS)),$(error handoff: HANDOFF_REVISION is 975, 940, 940p or 940b, not $(HANDOFF_REVISION)))
 endif
 
-# The ECO keeps every partition's outline and pins, so both revisions share the abstract that
-# the partition's views rule wrote from the 975 ps layout.
-handoff_lef = build/$(1)/views/$(1).lef
+# The ECO keeps every partition's outline and pins, so the ECO revisions share the abstract that
+# the partition's views rule wrote from the 975 ps layout. The base revision has its own.
+handoff_lef = $(if $(filter $(BASE),$(HANDOFF_REVISION)),$(BASE_HOME),build)/$(1)/views/$(1).lef
 handoff_view = $(call handoff_view_dir,$(1))/$(1)_$(corner_role_$(2)).lib
 handoff_view_libs = $(foreach level,$(PARTITIONS),$(abspath $(call handoff_view,$(level),$(1))))
 handoff_period = CORE_PERIOD=$(if $(filter 975,$(HANDOFF_REVISION)),975,940)
