@@ -268,10 +268,12 @@ keeps LAG members out of the bitmaps of groups that list the LAG.
 Source LAG pruning
 ~~~~~~~~~~~~~~~~~~
 
-The block has three revisions: the 975 ps revision, the 940 ps revision,
-and the 940 ps revision with pruning. The first two follow the rules above
-alone. The third adds one rule, and software tells them apart by the
-version field of the ID register (bits 15:8):
+The block has four revisions: the 975 ps revision, the 940 ps revision,
+the 940 ps revision with pruning, and the 940 ps base revision. The first
+two follow the rules above alone. The third adds one rule, and the fourth
+is a new base-layer implementation of the third with the same function.
+Software tells the rule sets apart by the version field of the ID register
+(bits 15:8):
 
 .. list-table::
    :header-rows: 1
@@ -290,6 +292,9 @@ version field of the ID register (bits 15:8):
      - 2
      - as the 975 ps revision, and a resolved slot is also pruned as
        below
+   * - 940 ps base
+     - 2
+     - as the 940 ps revision with pruning
 
 In the 940 ps revision with pruning, a resolved LAG slot is pruned when
 ``member[j]`` equals the descriptor's ingress port (bits 47:40) for some
@@ -315,7 +320,7 @@ its slots, one granted after it by none, see `Where requests meet`_).
 The rule exists because the ingress pipe's own LAG table and the
 engine's member table are written at different times. While a port is
 moved into a LAG, its descriptors can arrive with ingress LAG valid at 0,
-and the other two revisions then send a copy back to the LAG that the
+and the 975 ps and 940 ps revisions then send a copy back to the LAG that the
 packet came in on when the hash picks another member.
 
 Order
@@ -497,7 +502,8 @@ an OKAY response.
      - RO
      - axi
      - 31:16 0x4D52, 15:8 version (1, or 2 in the 940 ps revision with
-       pruning, see `Source LAG pruning`_), 7:0 MEMBERS
+       pruning and the 940 ps base revision, see `Source LAG pruning`_), 7:0
+       MEMBERS
    * - 0x0004
      - CTRL
      - RW
