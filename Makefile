@@ -71,7 +71,8 @@ ci: function function-940p function-940b ci-layout ci-checks
 
 # Every level from the sources to GDS, the head's timing round at 975 ps, each level signed off
 # whole in turn with its figures recorded, then the flow's routed timing against sign-off's, the
-# partition boundaries, the own checks, and the 940 ps revision from these databases.
+# partition boundaries, the own checks, the 940 ps revisions from these databases, and the 940 ps
+# base revision from its own layout.
 SIGNOFF_RECORD ?= --record
 signoff:
 	$(MAKE) final-mre_lane views-mre_lane final-mre_head views-mre_head final-mre_top
@@ -88,6 +89,7 @@ signoff:
 	$(MAKE) -k check-own-cases || status=1; \
 	$(MAKE) signoff-940 || status=1; \
 	$(MAKE) signoff-940p || status=1; \
+	$(MAKE) signoff-940b || status=1; \
 	exit $$status
 
 # The 940 ps revision: the ECO rounds from the frozen 975 ps databases, the rounds' netlists against

@@ -20,7 +20,10 @@ overflow) is open. DR14 to DR18 concern the 940 ps revision with pruning,
 and are closed by run 014 (``make signoff-940p`` at commit cf38ea8, SIGNOFF
 PASS at every level of that revision). Run 015, the clean ``make signoff``
 of release 1.2 at commit 55c8f0a, passed the same checks for all three
-revisions with the same figures, and leaves the rows as they were.
+revisions with the same figures, and leaves the rows as they were. DR19
+to DR23 concern the 940 ps base revision and were found in its plan. They
+stay open until a clean ``make signoff`` of all four revisions passes the
+tests given for them.
 
 .. list-table::
    :header-rows: 1
@@ -269,6 +272,71 @@ revisions with the same figures, and leaves the rows as they were.
      - The patched testbench reads version 2, and the frozen testbench
        fails on the patched RTL at that read (``make
        check-940p-benches``, run 014). Closed.
+   * - DR19
+     - Closure at 940 ps without rounds on the routed databases:
+       ``ing0_valid`` into the FIFO count read +30.1 ps in the head's own
+       timing and -15.3 ps flat at 975 ps, because the flow closes each
+       partition to zero slack against its own budgets. The top reached
+       +0.7 ps at 940 ps only through SLVT swaps that the flow's Vt list
+       (RVT, LVT) cannot make.
+     - high
+     - The 940 ps base revision lays out every level at 940 ps with a
+       flow-only margin on the partitions' port budgets (45 ps on the
+       head's ingress inputs, 25 ps on its other ports, 20 ps on the
+       lane's), SLVT in the layout's Vt list, the partitions' clocks
+       balanced to the top's registers on the global routes, and a
+       post-route timing stage only where sign-off still needs one.
+     - Flat timing at 940 ps through the hierarchy and each level's whole
+       sign-off on the revision's databases (``make signoff-940b``).
+   * - DR20
+     - The tie patch in the revision with pruning's copy, or a change of
+       the outline script, the head's SRAM placement or the shared build
+       folders, would rename generated gates that the released frozen
+       tables list and fail their frozen checks.
+     - medium
+     - The revision is a build variant of its own: its own copy of the
+       sources with both pruning patches and its own patch, its own
+       synthesis and layout folders under build/940b, and a configuration
+       per level that includes the released one and overrides only what
+       differs, with the released outlines as fixed values.
+     - ``make signoff`` of all four revisions, with the released
+       revisions' recorded figures unchanged and their hand-off manifests'
+       hashes equal to those of the last release.
+   * - DR21
+     - The flow's tie repair deletes every tie cell that is not dont_touch
+       and inserts one per load, so each version bit's wrapper cell would
+       be replaced by an anonymous tie and its twin placed anywhere.
+       Equivalence and sign-off pass either way.
+     - medium
+     - The 16 wrapper cells and their nets are set dont_touch in the
+       floorplan hook, before the tie repair, and each pair is placed
+       beside its read-data register after global placement.
+     - The spare-cell check on the top's final DEF (all 16 cells under
+       their wrapper names, each within 5 um of its register, exactly one
+       of each pair connected), seen to fail on its bad inputs, and the
+       trial metal-only version change.
+   * - DR22
+     - At the top the nearest-flop rule of the stitch would put a core_clk
+       spare flop near the AXI pins on an axi_clk chain, and the AXI side
+       would get no spare flop.
+     - medium
+     - Each spare flop takes the ungated clock of the nearest flop of its
+       region (axi_clk in the AXI area), and is inserted before the chains
+       are stitched, which share the flops out by clock domain.
+     - The spare-cell check's clock and chain items and the scan shift
+       check on the top's routed netlist.
+   * - DR23
+     - The top's core chains hold 354 to 355 flops, and groups in the
+       strips, whose nearest flops are the band's tap registers, would push
+       a chain past 360. Twenty groups cannot reach every top cell within
+       30 um.
+     - low
+     - The chain limit stays 360. Groups in the copy strip and the ingress
+       strip hold no flop. The top's group count follows from its cells:
+       a hexagonal grid sized to the reach, filled where a cell is out of
+       reach and thinned where a group can be spared.
+     - The spare-cell check's reach figure and chain lengths on the top's
+       DEF, and the scan shift check.
    * - none
      - Copy and ready outputs were said to miss their 40% and 50%
        budgets once 500 ps of clock insertion was added.

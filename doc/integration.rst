@@ -222,9 +222,9 @@ Deliverables
 ------------
 
 Each revision is delivered in a folder of its own, build/handoff/975 for
-the base revision, build/handoff/940 for the ECO revision and
-build/handoff/940p for the revision with pruning, with one folder for each
-level. Each level folder contains these files.
+the base revision, build/handoff/940 for the ECO revision,
+build/handoff/940p for the revision with pruning and build/handoff/940b for
+the 940 ps base revision, with one folder for each level. Each level folder contains these files.
 
 =============================================  =================================================
 File                                           Content
@@ -261,9 +261,13 @@ extraction.
 Revisions
 ---------
 
-The three revisions share outline, pins, power grid and clock tree, so one
-floorplan serves them all. They differ in period and in one replication
-rule.
+The first three revisions share outline, pins, power grid and clock tree,
+so one floorplan serves them all. They differ in period and in one
+replication rule. The 940 ps base revision has the function of the
+revision with pruning in a layout of its own: the same outline, ports, pins
+and pin order at the top, so its abstract replaces the released one in the
+chip without change, and inside it its own partition layouts, spare cells
+and version ties.
 
 ==============================  ==========  ==========  =========================
 Revision                        core_clk    ID version  Source LAG pruning
@@ -271,6 +275,7 @@ Revision                        core_clk    ID version  Source LAG pruning
 base                            975 ps      1           no
 ECO                             940 ps      1           no
 940 ps with pruning             940 ps      2           yes
+940 ps base                     940 ps      2           yes
 ==============================  ==========  ==========  =========================
 
 Software reads the ID register (address 0x0000) and takes bits 15:8. With
@@ -280,7 +285,37 @@ LAG. With version 2 the engine prunes every resolved LAG slot that lists
 the ingress port among its counted members, so the driver need not hold
 descriptors back while it moves a port. Only the ingress-LAG skip of
 *Kuantan-MRE ports and registers*, section Replication, is common to all
-three. Latency, throughput and credits are the same in every revision.
+of them. Latency, throughput and credits are the same in every revision.
+
+Take the 940 ps base revision for the next base-layer tape-out. Its base
+layers hold spare cells at every level, so a later fix can be made in the
+metal layers alone. The released revisions hold none, so any fix to them
+changes every mask.
+
+Metal-only changes
+------------------
+
+The 940 ps base revision holds groups of spare cells (two inverters, two
+buffers, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2 and, outside the
+top's strips, a scan flop) with their own tie cells, named
+``spare_gNN_KIND``. Every row point of a partition lies within 15 um of a
+group and every cell of the top's own logic within 30 um. A spare gate's
+inputs rest on its group's ties and its output is open. A spare flop is
+clocked by the ungated tree of its region's clock, its D is tied low, and
+it sits on a scan chain.
+
+A metal-only change takes the spare gates nearest the logic to be changed,
+moves their inputs from the tie nets to the new signals, connects their
+outputs, and reroutes only the changed nets with every other wire held.
+The change is proved equivalent to the changed RTL and signed off again,
+with a frozen table that keeps the base layers of the released database.
+
+The ID version field is driven by eight tie wrappers
+(``u_axi.u_version8`` to ``u_axi.u_version15``), each with a TIEHI and a
+TIELO cell beside its read-data register, one of them connected. To set a
+new version, connect the other cell of each bit that changes and
+disconnect the first. The cells stay in place, so the change is in the
+metal layers alone.
 
 Rebuilding a revision
 ---------------------
@@ -322,6 +357,16 @@ file of the hand-off is missing or of unknown origin.
        HANDOFF_REVISION=940p`` then writes build/handoff/940p. Run 014
        signed this revision off at every level on release 1.1's databases,
        and run 015 from a clean build, as part of release 1.2.
+
+   * - 940 ps base
+     - ``make signoff-940b``, which ``make signoff`` runs last, applies the
+       pruning patches and the revision's own patch to a copy of the
+       sources (``make patch-940b``), synthesizes and lays out every level
+       at 940 ps in build/940b with the revision's own settings, proves each
+       level's routed netlist against the revision's RTL, runs the scan,
+       reset, Vt, latency and spare-cell checks, and signs each level off
+       whole with ``signoff/LEVEL_940b.toml`` in ``build/signoff_940b/LEVEL``.
+       ``make handoff HANDOFF_REVISION=940b`` then writes build/handoff/940b.
 
 The ECO revision and the head's round at 975 ps keep the partitions'
 abstracts of the flow, because the rounds keep every outline and pin.

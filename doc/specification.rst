@@ -674,6 +674,11 @@ equivalent to the frozen RTL, and are signed off with the same limits.
 No spare cells exist in the base layers, so this is an all-layer ECO, not
 a metal-only one.
 
+The 940 ps base revision is a new layout of every level at 940 ps from the
+sources of the revision with pruning, with spare cells and version ties in
+its base layers, and is the revision for the next base-layer tape-out (see
+`940 ps base revision`_).
+
 Test
 ----
 
@@ -848,6 +853,215 @@ Vt
 
 SLVT cells are at most 28% of the cells at every level. The base revision
 aims at 15%, so that the ECO rounds have room for their Vt swaps.
+
+940 ps base revision
+--------------------
+
+The 940 ps base revision is the block for the next base-layer tape-out. It
+has the function of the 940 ps revision with pruning, with the ID version
+at 2, so software sees no difference. It is implemented afresh at 940 ps
+instead of by ECO rounds on databases laid out for 975 ps, and it adds
+spare cells and version ties so that a later fix can be made in the metal
+layers alone. The 975 ps, 940 ps and 940 ps with pruning revisions stay as
+released.
+
+The released 940 ps parts close with thin margins (top setup +0.7 ps and
+top hold +0.9 ps at FF), the top's clock-tree stage put about 1,300 hold
+buffers in against estimated wires, and global routing overflows at the
+head (271 tracks) and at the top (129 tracks). These are fixed at their
+cause below.
+
+Sources
+~~~~~~~
+
+The revision builds from its own copy of the sources. ``make patch-940b``
+copies ``rtl/`` and ``tb/`` to ``build/940b/src``, applies the two pruning
+patches and then the revision's own patch ``940b/rtl.patch``. It has its
+own synthesis folder (``build/940b/synth``), its own layout folders
+(``build/940b/LEVEL``) and a layout configuration per level
+(``940b/LEVEL/config.mk`` and ``backend.mk``) that includes the released
+one and overrides only what differs. No file that the released revisions
+build from changes.
+
+The revision's patch drives each bit of the ID version field (bits 15:8)
+from a tie wrapper, ``mre_top_version_tie``, in the AXI block. Each of the
+eight instances (``u_axi.u_version8`` to ``u_axi.u_version15``) holds a
+TIEHIx1 and a TIELOx1 cell, and its parameter selects the one that drives
+the bit. The instances carry the ``dont_touch`` attribute, so synthesis
+keeps both cells and the wrapper. The layout sets the 16 cells and their
+nets dont_touch in the floorplan hook, before the flow's tie repair, which
+replaces every tie cell that is not dont_touch, and places each pair
+beside its bit's read-data register (``u_axi.s_axi_rdata[B]``) after
+global placement.
+
+Floorplan
+~~~~~~~~~
+
+Every level keeps its released outline, given as fixed values: the lane
+84.132 x 168.480 um, the head 70.200 x 70.200 um and the top 396.144 x
+263.250 um. The top keeps its ports, pins and pin order, so the chip takes
+the top's abstract as a drop-in replacement.
+
+===========  ===========================================================
+Level        Change against the released floorplan
+===========  ===========================================================
+mre_head     The SRAMs stand two 2.16 um steps lower (their lower edge at
+             21.60 um instead of 25.92 um), which widens the strip over them
+             from 2.28 um to 6.60 um. Rows stay 2.0 um clear beside the
+             SRAMs and 3.24 um above and below them, where the wires from
+             the pin channels fan out. The west pins are spread again below
+             the lowered SRAMs.
+mre_lane     Both SRAM columns stand one step higher (lowest edge at
+             4.32 um), and rows stay 2.16 um clear above and below them, so
+             that the south pins under the lowest SRAMs have a strip of
+             4.32 um without cells to run east in.
+mre_top      The head stands two steps lower (4.32 um), which widens the
+             band from 11.88 um to 16.20 um and leaves 2.70 um (10 rows)
+             under the head for the ingress port buffers. The port-up input
+             register moves to the east column beside the head, below the
+             band. Each lane's tap registers, with the inverter behind each
+             flop, stand in the 17 rows under the lane's own port-up pins,
+             each under its own pin, and the rest of the band is open to the
+             repeaters of the wires along it.
+===========  ===========================================================
+
+The count below takes the tracks of a strip from the layer pitches (M2
+0.036 um, M4 0.048 um, M6 0.064 um, and M3 0.036 um, M5 0.048 um, M7
+0.064 um across), less the supply straps (18% of M5 and M6 at the 4.32 um
+pitch) and less the router's capacity adjustment of 0.15. That leaves
+23.6 tracks per um on M2, 17.7 on M4 and 10.9 on M6, and 23.6, 14.5 and
+13.3 on M3, M5 and M7. M2 is not counted where rows of tap registers stand,
+as in `Top`_, and the partitions route on M2 to M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip and cut
+     - Wires crossing the cut
+     - Released
+     - 940 ps base
+   * - top band over the head, at the west edge of the broadcast pins
+     - port-up vector to lanes 0 and 1 (256), broadcast bus west (127),
+       credits (6), and in the released top up to 128 wires from lane 1's
+       tap registers, which stood over the lane's width, to its port-up
+       pins on the east half
+     - 517 of 340 (152%)
+     - 389 of 737 (53%)
+   * - top band under lane 1's west half
+     - port-up vector to lane 0 (256), broadcast bus to lanes 0 and 1
+       (127), credits (3)
+     - 386 of 340 (114%)
+     - 386 of 846 (46%)
+   * - top channel between two lanes, across
+     - no bus
+     - local wires
+     - local wires
+   * - top ingress strip, across
+     - ingress links (4 x 90)
+     - 360 of 3,608 (10%)
+     - 360 of 3,608 (10%)
+   * - head strip over the SRAMs, at the central column's edge
+     - north pins standing over one SRAM pair (94)
+     - 94 of 94 (100%)
+     - 94 of 272 (35%)
+   * - lane strip under the lowest SRAMs, at the SRAM's east edge
+     - south pins standing under the SRAM (110)
+     - 110 of 89 (124%)
+     - 110 of 178 (62%)
+
+Global routing decides which way each wire goes, and its overflow is the
+measure: it must end at zero at every level before detailed routing
+starts. The run records give the router's own crossings at these cuts.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells stand in groups of 14: two INVx2, two BUFx2, two NAND2x1, two
+NOR2x1, one AOI22x1, one OAI22x1, one XOR2x1 and one SDFHx1, all RVT, with
+a TIELOx1 and a TIEHIx1 for their inputs. The inputs of the NAND2 and
+AOI22 cells are tied high and all others low, so every spare output rests
+at a constant. Gate outputs stay open, and gates and ties are dont_touch.
+The flop's D is tied low, its SE is on the scan enable, and its clock is
+the ungated port net of the clock of the nearest flop, which is axi_clk in
+the top's AXI area and core_clk elsewhere. The flop stays free of
+dont_touch while the clock tree is built, so the tree builder takes it as
+a sink, and is held again after the tree. Groups in the top's copy strip
+over the lanes and in its ingress strip under the head hold no flop,
+because those strips hold no registers and the top's core chains are near
+their limit.
+
+Every cell is named ``spare_gNN_KIND``, and reports count spare cells apart
+from the design's cells. The groups are placed after a first global
+placement, held through the second and released to detailed placement,
+and the spare flops are in place before the scan chains are stitched, so
+the stitch shares them out over the chains of their clock.
+
+A group's place comes from a hexagonal grid sized to the reach, with the
+fewest groups over 16 offsets of the grid, then a group at the farthest
+point until every point is reached, then every group that the others can
+spare removed. The grid aims 1.5 um (partitions) and 2 um (top) inside the
+reach, because legalization spreads a group over a few rows. Groups stand
+at least 4 um from a partition's SRAMs and 8 um from the ends of the head's
+SRAM pin channels.
+
+========  ==========================  ======  =====  =====
+Level     Reach from a group          Groups  Cells  Flops
+========  ==========================  ======  =====  =====
+mre_lane  every row point, 15 um      31      434    31
+mre_head  every row point, 15 um      12      168    12
+mre_top   every own cell, 30 um       30      414    24
+========  ==========================  ======  =====  =====
+
+Timing at 940 ps
+~~~~~~~~~~~~~~~~
+
+Every level is synthesized and laid out at 940 ps (setup uncertainty
+28.2 ps, hold 8 ps, 5% OCV) and signed off with the released constraints.
+
+Flat timing from the top's registers into the head's ingress FIFOs missed
+by up to 15.3 ps in the released revisions before a round on the routed
+head, because the flow closes each partition to zero slack against its own
+budgets. The layout therefore adds a flow-only margin to the partitions'
+functional port budgets, appended to the released constraints for
+synthesis and layout alone (``940b/constraints/LEVEL.margin.sdc``):
+
+========  =========================  ======  ==================================
+Level     Ports                      Margin  Derived from
+========  =========================  ======  ==================================
+mre_head  ingress inputs             45 ps   ``ing0_valid`` into the FIFO count
+                                             at +30.1 ps in the head's timing
+                                             and -15.3 ps flat (run 010)
+mre_head  every other port           25 ps   largest other class gap of the
+                                             boundary table, 24.8 ps (run 013)
+mre_lane  every functional port      20 ps   largest lane class gap, 17.0 ps
+                                             (run 013)
+========  =========================  ======  ==================================
+
+SLVT joins RVT and LVT in the layout's Vt list, with an aim of 15% and the
+cap of 28% (`Vt`_). Synthesis keeps RVT and LVT, as in the released
+revisions.
+
+The top's tree is balanced to the partitions on the global routes. After
+global routing the flow compares the mean core_clk arrival at SS of the
+top's own registers with that of each partition's registers (its clock
+pin's arrival plus the insertion of its slow view), and puts delay buffers
+at the clock pin of a partition whose registers come more than 12 ps, half
+a buffer, before the top's.
+
+A post-route timing stage on the routed database (Vt swaps, sizing and
+buffers), proved equivalent to the revision's RTL and touching at most 4%
+of a level's cells, runs only at a level that sign-off still needs it at.
+
+Hold repair
+~~~~~~~~~~~
+
+The partitions repair hold as the released ones do: at the clock tree on
+placement estimates, on the global routes and on the extracted routes
+after detailed routing, each to a margin of 15 ps. The top repairs setup
+alone at the clock tree. Hold waits for the global routes, on which the
+top's registers take the clock later than the tree's placement estimates
+give, and is then repaired to 15 ps, and again on the extracted routes.
+Hold buffers are counted per level against the released top's 1,307.
 
 Known risks
 -----------

@@ -29,7 +29,8 @@ export SPARE_MARGIN = 2.0
 export SPARE_REACH_OF = cells
 export POST_GLOBAL_PLACE_TCL = $(BASE_DIR)/mre_top/after_global_place.tcl
 
-# Clock tree: spare flops freed for the tree builder, then setup repair alone on the tree's estimates, hold on the global routes
+# Clock tree: spare flops freed for the tree builder, then setup repair alone on the tree's
+# estimates, hold on the global routes
 export PRE_CTS_TCL = $(BASE_DIR)/common/pre_cts.tcl
 export POST_CTS_TCL = $(BASE_DIR)/mre_top/after_cts.tcl
 
