@@ -116,3 +116,27 @@ $(foreach level,$(EQUIV_LEVELS),equiv-940b-$(level)): equiv-940b-%: $(BASE_SOURC
 
 $(foreach level,$(EQUIV_LEVELS),equiv-940b-run-$(level)): equiv-940b-run-%:
 	$(call equiv_job,$*,$(BASE),$(call base_results,$*)/6_final.v,scan_en=0,scan_out)
+
+# The metal-only trial of the 940 ps base revision at the top: its routed netlist against the
+# version-3 RTL, with that RTL's own synthesis stages as hints, and against the revision's own RTL,
+# which must differ at ID bit 8 alone.
+.PHONY: equiv-940b-trial equiv-940b-trial-frozen equiv-940b-trial-run equiv-940b-trial-frozen-run
+equiv-940b-trial: $(TRIAL_SOURCES)/applied $(TRIAL_HOME)/mre_top.f $(TRIAL_HOME)/synth/mre_top.v
+	$(MAKE) --no-print-directory VT_FLAVOURS="RVT LVT SLVT" EQUIV_FILE_LIST=$(TRIAL_HOME)/mre_top.f \
+	  EQUIV_SYNTH_DIR=$(TRIAL_HOME)/synth equiv-940b-trial-run
+
+equiv-940b-trial-frozen: $(BASE_SOURCES)/applied $(BASE_HOME)/mre_top.f
+	$(MAKE) --no-print-directory VT_FLAVOURS="RVT LVT SLVT" EQUIV_FILE_LIST=$(BASE_HOME)/mre_top.f \
+	  EQUIV_SYNTH_DIR=$(BASE_HOME)/synth equiv-940b-trial-frozen-run
+
+equiv-940b-trial-run:
+	$(call equiv_job,mre_top,$(BASE)_$(TRIAL),$(TRIAL_HOME)/6_final.v,scan_en=0,scan_out)
+
+equiv-940b-trial-frozen-run:
+	$(call equiv_job,mre_top,$(BASE)_$(TRIAL)_frozen,$(TRIAL_HOME)/6_final.v,scan_en=0,scan_out); status=$$?; \
+	report=$(EQUIV_DIR)/mre_top/$(BASE)_$(TRIAL)_frozen/report.json; \
+	if [ $$status -eq 1 ] && python3 -c 'import json, sys; why = json.load(open(sys.argv[1]))["why"]; \
+	  print("equiv-940b-trial:", why); sys.exit(not why.startswith("the designs differ at s_axi_rdata[8] "))' $$report; then \
+	  echo "equiv-940b-trial: the trial differs from the revision's RTL at s_axi_rdata[8], as it must"; \
+	else echo "equiv-940b-trial: the trial is NOT found different from the revision's RTL at ID bit 8 (exit $$status), FAIL"; \
+	  exit 1; fi
