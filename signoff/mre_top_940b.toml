@@ -41,19 +41,18 @@ model = ["build/940b/src/rtl/models/fakeram7_128x64.sv"]
 name = "fakeram7_256x34"
 model = ["build/940b/src/rtl/models/fakeram7_256x34.sv"]
 
-# Hardened partitions, by the timing views and GDS of their last ECO rounds. Their pins and
-# outline are frozen, so the abstracts of the 975 ps layouts still serve.
+# Hardened partitions, by the revision's own abstracts, timing views and GDS
 [[macro]]
 name = "mre_lane"
 lef = "build/940b/mre_lane/views/mre_lane.lef"
 gds = "$lane_base/6_final.gds"
-lib = { slow = "$lane_base/views/mre_lane_slow.lib", typical = "$lane_base/views/mre_lane_typical.lib", fast = "$lane_base/views/mre_lane_fast.lib" }
+lib = { slow = "build/940b/mre_lane/views/mre_lane_slow.lib", typical = "build/940b/mre_lane/views/mre_lane_typical.lib", fast = "build/940b/mre_lane/views/mre_lane_fast.lib" }
 
 [[macro]]
 name = "mre_head"
 lef = "build/940b/mre_head/views/mre_head.lef"
 gds = "$head_base/6_final.gds"
-lib = { slow = "$head_base/views/mre_head_slow.lib", typical = "$head_base/views/mre_head_typical.lib", fast = "$head_base/views/mre_head_fast.lib" }
+lib = { slow = "build/940b/mre_head/views/mre_head_slow.lib", typical = "build/940b/mre_head/views/mre_head_typical.lib", fast = "build/940b/mre_head/views/mre_head_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
