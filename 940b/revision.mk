@@ -24,17 +24,29 @@ base_orfs = $(call orfs_variant,$(call base_config,$(1),$(3)),$(call base_result
 # The released sources stay as they are.
 patch-940b: $(BASE_SOURCES)/applied
 $(BASE_SOURCES)/applied: $(BASE_PATCHES) $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv)
-	rm -rf $(BASE_SOURCES)
-	mkdir -p $(BASE_SOURCES)
-	cp -r rtl tb $(BASE_SOURCES)/
-	for patch in $(BASE_PATCHES); do \
-	  echo "patch: $$patch"; patch -p1 -s -d $(BASE_SOURCES) < $$patch || exit 1; \
-	done
-	touch $@
+	$(call copy_patched,$(BASE_SOURCES),$(BASE_PATCHES))
 
-# the levels' file lists on the copy
-$(BASE_HOME)/%.f: flow/%/rtl.f $(BASE_SOURCES)/applied
-	sed 's|^rtl/|$(BASE_SOURCES)/rtl/|' $< > $@
+# copy rtl/ and tb/ into folder $(1) and apply patches $(2) in turn
+define copy_patched
+rm -rf $(1)
+mkdir -p $(1)
+cp -r rtl tb $(1)/
+for patch in $(2); do \
+  echo "patch: $$patch"; patch -p1 -s -d $(1) < $$patch || exit 1; \
+done
+touch $(1)/applied
+endef
+
+# Keep a sum of the copy's RTL, rewritten only when its content changes, so that a new test in the
+# bench patch or a fresh copy with the same RTL leaves synthesis and layout as they are.
+$(BASE_HOME)/rtl.sum: $(BASE_SOURCES)/applied
+	cd $(BASE_SOURCES) && find rtl -type f | LC_ALL=C sort | xargs sha256sum > $(abspath $@).new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# the levels' file lists on the copy, likewise rewritten only on a change
+$(BASE_HOME)/%.f: flow/%/rtl.f $(BASE_HOME)/rtl.sum
+	sed 's|^rtl/|$(BASE_SOURCES)/rtl/|' $< > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Synthesis and layout constraints: the released ones at 940 ps, with the revision's flow-only
 # port margins appended. Sign-off reads the released constraints.
@@ -59,7 +71,7 @@ function-940b: patch-940b
 	$(SIGNOFF) run signoff/mre_top_$(BASE).toml --only lock,design,bench --out $(SIGNOFF_940B)/mre_top.function
 
 # Keep the generated file lists and constraints, which make would take for intermediate files.
-.PRECIOUS: $(BASE_HOME)/%.f $(BASE_HOME)/constraints/%.sdc
+.PRECIOUS: $(BASE_HOME)/%.f $(BASE_HOME)/constraints/%.sdc $(BASE_HOME)/rtl.sum
 
 # Layout of each level in its own folder, stage by stage as the released levels are laid out.
 # The top reads the revision's own partition views and GDS.
@@ -127,6 +139,7 @@ $(BASE_HOME)/%/views/%.lef: $(BASE_HOME)/%/final.def flow/common/views.tcl
 	  FINAL_DB=$(call base_results,$*)/6_final.odb VIEW_DIR=$(abspath $(dir $@)) CORE_PERIOD=$(BASE_PERIOD)) || exit 1;)
 
 include $(BASE)/checks.mk
+include $(BASE)/trial/trial.mk
 
 # Each level's routed report (cells, flavours, chains) and netlist without filler and tap cells,
 # for the own checks
