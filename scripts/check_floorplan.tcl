@@ -1,34 +1,7 @@
 # Floorplan and scan target check
 
-set passed 0
-set failed 0
-set skipped 0
-
-proc say {text} {
-  puts "check_floorplan: $text"
-  flush stdout
-}
-
-proc pass {text} {
-  incr ::passed
-  puts "  ok    $text"
-}
-
-proc fail {text} {
-  incr ::failed
-  puts "  FAIL  $text"
-}
-
-proc skip {text} {
-  incr ::skipped
-  puts "  SKIP  $text"
-}
-
-proc stop {text} {
-  puts "check_floorplan: ERROR: $text"
-  puts "check_floorplan: the check can't run, so it fails"
-  exit 2
-}
+set check_name check_floorplan
+source [file join [file dirname [info script]] check_common.tcl]
 
 proc um {dbu} {
   return [format %.3f [expr {double($dbu) / $::dbu_per_um}]]
@@ -47,21 +20,6 @@ proc fill_template {template groups} {
   return [string map $map $template]
 }
 
-proc number {what value} {
-  if {![string is double -strict $value]} {
-    stop "targets: $what '$value' is not a number"
-  }
-  return $value
-}
-
-proc require_keys {section rule allowed} {
-  foreach key [dict keys $rule] {
-    if {[lsearch -exact $allowed $key] < 0} {
-      stop "targets: unknown key '$key' in section '$section' (allowed: $allowed)"
-    }
-  }
-}
-
 # Read the targets (FLOORPLAN_TARGETS), the placed design (FLOORPLAN_DESIGN, a DEF with its
 # FLOORPLAN_LEFS, or an .odb of this program) and the level's config.mk (FLOORPLAN_CONFIG).
 # The exit status is 0 when every target is met, 1 on a miss and 2 when the check can't run.
@@ -74,33 +32,9 @@ foreach name {FLOORPLAN_TARGETS FLOORPLAN_DESIGN FLOORPLAN_CONFIG} {
   }
 }
 
-say "targets $::env(FLOORPLAN_TARGETS)"
-set handle [open $::env(FLOORPLAN_TARGETS)]
-set text ""
-foreach line [split [read $handle] "\n"] {
-  if {[regexp {^\s*#} $line]} {
-    continue
-  }
-  append text $line "\n"
-}
-close $handle
-if {[catch {dict size $text}]} {
-  stop "targets: not a list of sections and values"
-}
-set targets $text
-
-set sections {level die utilization routing macros channels pins strips placement scan}
-set required {level utilization routing macros pins scan}
-foreach key [dict keys $targets] {
-  if {[lsearch -exact $sections $key] < 0} {
-    stop "targets: unknown section '$key'"
-  }
-}
-foreach key $required {
-  if {![dict exists $targets $key]} {
-    stop "targets: missing section '$key'"
-  }
-}
+set targets [read_targets $::env(FLOORPLAN_TARGETS) \
+  {level die utilization routing macros channels pins strips placement scan} \
+  {level utilization routing macros pins scan}]
 set level [dict get $targets level]
 
 say "design $::env(FLOORPLAN_DESIGN)"
@@ -113,17 +47,7 @@ if {[file extension $design] eq ".odb"} {
   if {![info exists ::env(FLOORPLAN_LEFS)] || [llength $::env(FLOORPLAN_LEFS)] == 0} {
     stop "FLOORPLAN_LEFS is not set, and a DEF needs its LEFs"
   }
-  foreach lef $::env(FLOORPLAN_LEFS) {
-    if {![file readable $lef]} {
-      stop "FLOORPLAN_LEFS: no such file: $lef"
-    }
-    if {[catch {read_lef $lef} message]} {
-      stop "can't read $lef: $message"
-    }
-  }
-  if {[catch {read_def $design} message]} {
-    stop "can't read $design: $message"
-  }
+  read_def_design $design FLOORPLAN_LEFS
 }
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
@@ -332,7 +256,7 @@ proc room_in_front {inst side} {
 if {[dict exists $targets die]} {
   say "die"
   set rule [dict get $targets die]
-  require_keys die $rule {aspect}
+  check_keys die $rule {aspect}
   set width [expr {$die_x1 - $die_x0}]
   set height [expr {$die_y1 - $die_y0}]
   set aspect [expr {double($width) / $height}]
@@ -350,7 +274,7 @@ if {[dict exists $targets die]} {
 # Utilization
 say "utilization"
 set rule [dict get $targets utilization]
-require_keys utilization $rule {min max}
+check_keys utilization $rule {min max}
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -374,7 +298,7 @@ if {$percent >= $low && $percent <= $high} {
 # Routing layers
 say "routing layers"
 set rule [dict get $targets routing]
-require_keys routing $rule {min max}
+check_keys routing $rule {min max}
 set low [dict get $rule min]
 set high [dict get $rule max]
 foreach {name want} [list MIN_ROUTING_LAYER $low MAX_ROUTING_LAYER $high] {
@@ -409,7 +333,7 @@ say "macros"
 set orients {R0 R90 R180 R270 MX MY MXR90 MYR90}
 set matched {}
 foreach rule [dict get $targets macros] {
-  require_keys macros $rule {inst master count edge gap against orient halo order center_x region pins_face grid track}
+  check_keys macros $rule {inst master count edge gap against orient halo order center_x region pins_face grid track}
   if {![dict exists $rule inst] && ![dict exists $rule master]} {
     stop "targets: a macro rule needs inst or master"
   }
@@ -611,7 +535,7 @@ foreach rule [dict get $targets macros] {
     # Pin side facing room or a facing macro
     if {[dict exists $rule pins_face]} {
       set face [dict get $rule pins_face]
-      require_keys pins_face $face {clear facing}
+      check_keys pins_face $face {clear facing}
       set side [pin_side $inst]
       if {$side eq ""} {
         fail "$name has no signal pins to face anything"
@@ -677,7 +601,7 @@ foreach inst $macros {
 if {[dict exists $targets channels]} {
   say "channels"
   set rule [dict get $targets channels]
-  require_keys channels $rule {inst max}
+  check_keys channels $rule {inst max}
   number "channels max" [dict get $rule max]
   set members {}
   foreach inst $macros {
@@ -731,7 +655,7 @@ if {[dict exists $targets channels]} {
 say "pins"
 set pin_rules [dict get $targets pins]
 foreach rule $pin_rules {
-  require_keys pins $rule {match edge corner over layers}
+  check_keys pins $rule {match edge corner over layers}
 }
 set misplaced {}
 set checked_pins 0
@@ -837,7 +761,7 @@ if {$checked_pins == 0 && [llength $misplaced] == 0} {
 if {[dict exists $targets strips]} {
   say "port buffer strips"
   foreach rule [dict get $targets strips] {
-    require_keys strips $rule {ports side over depth}
+    check_keys strips $rule {ports side over depth}
     set side [dict get $rule side]
     set strays {}
     set count 0
@@ -914,7 +838,7 @@ proc trace_back_to_cell {net} {
 if {[dict exists $targets placement]} {
   say "placed cells"
   foreach rule [dict get $targets placement] {
-    require_keys placement $rule {drivers_of insts below near within}
+    check_keys placement $rule {drivers_of insts below near within}
     set found {}
     if {[dict exists $rule drivers_of]} {
       set pattern [dict get $rule drivers_of]
@@ -990,7 +914,7 @@ if {[dict exists $targets placement]} {
 # Scan chains
 say "scan chains"
 set rule [dict get $targets scan]
-require_keys scan $rule {max_flops single_clock stitched reason in_ports out_ports si_pin}
+check_keys scan $rule {max_flops single_clock stitched reason in_ports out_ports si_pin}
 set si_pin [expr {[dict exists $rule si_pin] ? [dict get $rule si_pin] : "SI"}]
 set in_ports [expr {[dict exists $rule in_ports] ? [dict get $rule in_ports] : {^scan_in}}]
 set out_ports [expr {[dict exists $rule out_ports] ? [dict get $rule out_ports] : {^scan_out}}]

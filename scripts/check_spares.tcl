@@ -1,37 +1,10 @@
 # Spare cell and version tie check
 
-set passed 0
-set failed 0
-set skipped 0
-
-proc say {text} {
-  puts "check_spares: $text"
-  flush stdout
-}
-
-proc pass {text} {
-  incr ::passed
-  puts "  ok    $text"
-}
-
-proc fail {text} {
-  incr ::failed
-  puts "  FAIL  $text"
-}
-
-proc skip {text} {
-  incr ::skipped
-  puts "  SKIP  $text"
-}
+set check_name check_spares
+source [file join [file dirname [info script]] check_common.tcl]
 
 proc info_line {text} {
   puts "          $text"
-}
-
-proc stop {text} {
-  puts "check_spares: ERROR: $text"
-  puts "check_spares: the check can't run, so it fails"
-  exit 2
 }
 
 # Print a pass line when a list of faults is empty, or the first ten faults as failures
@@ -52,27 +25,12 @@ proc microns {dbu} {
   expr {double($dbu) / $::dbu_per_um}
 }
 
-proc number {what value} {
-  if {![string is double -strict $value]} {
-    stop "targets: $what '$value' is not a number"
-  }
-  return $value
-}
-
-proc check_keys {section rule required optional} {
+# Keys of a section, which must be a list of keys and values
+proc check_section {section rule required optional} {
   if {[catch {dict size $rule}]} {
     stop "targets: section '$section' is not a list of keys and values"
   }
-  foreach key [dict keys $rule] {
-    if {$key ni $required && $key ni $optional} {
-      stop "targets: unknown key '$key' in section '$section' (allowed: [concat $required $optional])"
-    }
-  }
-  foreach key $required {
-    if {![dict exists $rule $key]} {
-      stop "targets: missing key '$key' in section '$section'"
-    }
-  }
+  check_keys $section $rule [concat $required $optional] $required
 }
 
 # A DEF keeps the backslashes that escape brackets in instance names, so names are compared
@@ -273,33 +231,12 @@ proc read_inputs {} {
     }
   }
 
-  say "targets $::env(SPARES_TARGETS)"
-  set handle [open $::env(SPARES_TARGETS)]
-  set text ""
-  foreach line [split [read $handle] "\n"] {
-    if {![regexp {^\s*#} $line]} {
-      append text $line "\n"
-    }
-  }
-  close $handle
-  if {[catch {dict size $text}]} {
-    stop "targets: not a list of sections and values"
-  }
-  set sections {level groups reach clocks chains flopless version}
-  foreach key [dict keys $text] {
-    if {$key ni $sections} {
-      stop "targets: unknown section '$key'"
-    }
-  }
-  foreach key {level groups reach clocks chains} {
-    if {![dict exists $text $key]} {
-      stop "targets: missing section '$key'"
-    }
-  }
-  check_keys groups [dict get $text groups] {min max} {}
-  check_keys reach [dict get $text reach] {of max} {}
-  check_keys clocks [dict get $text clocks] {ports nearest_flop} {tolerance}
-  check_keys chains [dict get $text chains] {max_flops enable} {}
+  set text [read_targets $::env(SPARES_TARGETS) {level groups reach clocks chains flopless version} \
+    {level groups reach clocks chains}]
+  check_section groups [dict get $text groups] {min max} {}
+  check_section reach [dict get $text reach] {of max} {}
+  check_section clocks [dict get $text clocks] {ports nearest_flop} {tolerance}
+  check_section chains [dict get $text chains] {max_flops enable} {}
   foreach {section key} {groups min groups max reach max chains max_flops} {
     number "$section $key" [dict get $text $section $key]
   }
@@ -307,10 +244,10 @@ proc read_inputs {} {
     stop "targets: reach of '[dict get $text reach of]' is neither rows nor cells"
   }
   if {[dict exists $text flopless]} {
-    check_keys flopless [dict get $text flopless] {} {over under}
+    check_section flopless [dict get $text flopless] {} {over under}
   }
   if {[dict exists $text version]} {
-    check_keys version [dict get $text version] {bits value distance} {}
+    check_section version [dict get $text version] {bits value distance} {}
     set bits [dict get $text version bits]
     if {[llength $bits] != 2} {
       stop "targets: version bits '$bits' is not a first and a last bit"
@@ -327,17 +264,7 @@ proc read_inputs {} {
   set ::enable_port [dict get $text chains enable]
 
   say "design $::env(SPARES_DEF)"
-  foreach lef $::env(SPARES_LEFS) {
-    if {![file readable $lef]} {
-      stop "SPARES_LEFS: no such file: $lef"
-    }
-    if {[catch {read_lef $lef} message]} {
-      stop "can't read $lef: $message"
-    }
-  }
-  if {[catch {read_def $::env(SPARES_DEF)} message]} {
-    stop "can't read $::env(SPARES_DEF): $message"
-  }
+  read_def_design $::env(SPARES_DEF) SPARES_LEFS
   set ::block [ord::get_db_block]
   if {$::block eq "NULL" || [llength [$::block getInsts]] == 0} {
     stop "no placed cells in $::env(SPARES_DEF)"

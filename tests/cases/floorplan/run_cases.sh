@@ -5,17 +5,9 @@ set -u
 here=tests/cases/floorplan
 work=${CHECK_WORK:-build/checks/cases}
 openroad=openroad
-passed=0
-failed=0
+source "$(dirname "${BASH_SOURCE[0]}")/../lib.sh" || exit 2
 
-if [ ! -f "$here/cases.tsv" ]; then
-  echo "run_cases: run from the repository's root"
-  exit 2
-fi
-if [ ! -d "${FLOW_HOME:-}/platforms/asap7" ]; then
-  echo "run_cases: FLOW_HOME does not point at the flow with the asap7 platform"
-  exit 2
-fi
+check_setup
 lefs="$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $here/mini_blocks.lef"
 mkdir -p "$work"
 
@@ -73,13 +65,7 @@ while IFS= read -r line; do
   log=$folder/check.log
   run_check "$target_file" "$design" "$config" "$log"
   status=$?
-  if [ $status -ne "$want" ]; then
-    echo "  FAIL  $name: exit $status, expected $want, see $log"
-    failed=$((failed + 1))
-  elif ! grep -qE -- "$expected" "$log"; then
-    echo "  FAIL  $name: exit $status but no line matches '$expected', see $log"
-    failed=$((failed + 1))
-  else
+  if judge_bad_input "$name" $status "$want" "$expected" "$log"; then
     echo "  ok    $name rejected: $(grep -E -m1 -- "$expected" "$log" | sed 's/^ *//')"
     passed=$((passed + 1))
   fi

@@ -7,18 +7,10 @@ work=${CHECK_WORK:-build/checks/spares_cases}
 lane_def=${SPARES_LANE_DEF:-build/940b/mre_lane/place.def}
 top_def=${SPARES_TOP_DEF:-build/940b/mre_top/place.def}
 threads=4
-passed=0
-failed=0
+source "$(dirname "${BASH_SOURCE[0]}")/../lib.sh" || exit 2
 skipped=0
 
-if [ ! -f "$here/cases.tsv" ]; then
-  echo "run_cases: run from the repository's root"
-  exit 2
-fi
-if [ ! -d "${FLOW_HOME:-}/platforms/asap7" ]; then
-  echo "run_cases: FLOW_HOME does not point at the flow with the asap7 platform"
-  exit 2
-fi
+check_setup
 if [ ! -f "$lane_def" ] || ! grep -q 'spare_g[0-9]*_flop' "$lane_def"; then
   echo "run_cases: no placed lane with spare flops at $lane_def, so the cases can't run"
   exit 2
@@ -149,16 +141,7 @@ while IFS=$'\t' read -r name input change want expected; do
   log=$folder/check.log
   run_check "$targets" "$design" "$lefs" "$log"
   status=$?
-  if [ $status -ne "$want" ]; then
-    echo "  FAIL  $name: exit $status, expected $want, see $log"
-    failed=$((failed + 1))
-  elif ! grep -qE -- "$expected" "$log"; then
-    echo "  FAIL  $name: exit $status but no line matches '$expected', see $log"
-    failed=$((failed + 1))
-  elif grep -qE -- "$expected" "$work/good_${input}_original.log"; then
-    echo "  FAIL  $name: the good input shows '$expected' too"
-    failed=$((failed + 1))
-  else
+  if judge_bad_input "$name" $status "$want" "$expected" "$log" "$work/good_${input}_original.log"; then
     echo "  ok    $name rejected (exit $status): $(grep -E -m1 -- "$expected" "$log" | sed 's/^ *//')"
     passed=$((passed + 1))
   fi
