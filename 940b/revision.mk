@@ -77,7 +77,7 @@ function-940b: patch-940b
 # The top reads the revision's own partition views and GDS.
 BASE_PARTITION_VIEWS = $(foreach level,$(PARTITIONS),$(BASE_HOME)/$(level)/views/$(level).lef)
 BASE_PARTITION_GDS = $(foreach level,$(PARTITIONS),$(BASE_HOME)/$(level)/final.gds)
-base_scripts = $(wildcard $(BASE)/$(1)/*.tcl $(BASE)/$(1)/*.mk $(BASE)/common/*.tcl) $(call layout_scripts,$(1)) \
+base_scripts = $(wildcard $(BASE)/$(1)/*.tcl $(BASE)/$(1)/*.mk $(BASE)/common/*.tcl $(BASE)/common/*.mk) $(call layout_scripts,$(1)) \
   flow/$(1)/config.mk $(if $(filter mre_top,$(1)),,flow/common/config.mk) flow/common/dont_use.txt
 base_placed_db = $(call base_results,$(1))/$(if $(filter mre_top,$(1)),3_6_place_repair_timing,3_place).odb
 
