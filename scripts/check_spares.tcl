@@ -234,7 +234,7 @@ proc read_inputs {} {
   set text [read_targets $::env(SPARES_TARGETS) {level groups reach clocks chains flopless version} \
     {level groups reach clocks chains}]
   check_section groups [dict get $text groups] {min max} {}
-  check_section reach [dict get $text reach] {of max} {}
+  check_section reach [dict get $text reach] {of max} {except}
   check_section clocks [dict get $text clocks] {ports nearest_flop} {tolerance}
   check_section chains [dict get $text chains] {max_flops enable} {}
   foreach {section key} {groups min groups max reach max chains max_flops} {
@@ -685,13 +685,16 @@ proc check_chains {} {
 }
 
 # Reach: every point of the rows' centre lines, or every own logic cell, within the given distance
-# of a group's centre
+# of a group's centre. Cells whose master matches a pattern of the targets' except list are left
+# out of the judged set and measured apart.
 proc check_reach {} {
   global reach_result
   say "reach"
   set limit [dict get $::targets reach max]
   set centres [dict values $::group_centres]
   set names [dict keys $::group_centres]
+  set patterns [expr {[dict exists $::targets reach except] ? [dict get $::targets reach except] : {}}]
+  set excepted {}
   if {[dict get $::targets reach of] eq "rows"} {
     set spans {}
     foreach row [$::block getRows] {
@@ -703,9 +706,24 @@ proc check_reach {} {
     set spans {}
     foreach inst $::design_cells {
       lassign [centre $inst] x y
-      lappend spans [list $x $x $y]
+      set master [[$inst getMaster] getName]
+      set matched 0
+      foreach pattern $patterns {
+        if {[string match $pattern $master]} {
+          set matched 1
+          break
+        }
+      }
+      if {$matched} {
+        lappend excepted [list $x $x $y]
+      } else {
+        lappend spans [list $x $x $y]
+      }
     }
     set what "[llength $spans] cells of the level's own logic"
+    if {[llength $patterns]} {
+      append what " ([llength $excepted] cells of $patterns left out)"
+    }
   }
   if {![llength $spans]} {
     stop "no [expr {[dict get $::targets reach of] eq {rows} ? {rows} : {own logic cells}}] to reach"
@@ -716,8 +734,26 @@ proc check_reach {} {
     return
   }
 
-  # Along a row the distance to the nearest group peaks at a row end or where two groups are
-  # equally near, so those points are measured rather than a sample.
+  lassign [farthest_span_point $spans $centres $names] worst worst_point worst_group
+  set reach_result [format "%.3f um" $worst]
+  set text [format "largest reach %.3f um, from spare_g%s to (%.3f, %.3f), over %s, target %s um" \
+    $worst $worst_group {*}$worst_point $what $limit]
+  if {$worst <= $limit} {
+    pass $text
+  } else {
+    fail $text
+  }
+  if {[llength $excepted]} {
+    lassign [farthest_span_point $excepted $centres $names] other other_point other_group
+    info_line [format "largest reach of the cells left out %.3f um, from spare_g%s to (%.3f, %.3f), not judged" \
+      $other $other_group {*}$other_point]
+  }
+}
+
+# The point of a set of row spans farthest from its nearest group centre. Along a row the distance
+# to the nearest group peaks at a row end or where two groups are equally near, so those points are
+# measured rather than a sample.
+proc farthest_span_point {spans centres names} {
   set worst -1
   foreach span $spans {
     lassign $span left right y
@@ -753,14 +789,7 @@ proc check_reach {} {
       }
     }
   }
-  set reach_result [format "%.3f um" $worst]
-  set text [format "largest reach %.3f um, from spare_g%s to (%.3f, %.3f), over %s, target %s um" \
-    $worst $worst_group {*}$worst_point $what $limit]
-  if {$worst <= $limit} {
-    pass $text
-  } else {
-    fail $text
-  }
+  list $worst $worst_point $worst_group
 }
 
 # Version ties: both cells of each bit by the bit's read-data register, one of them connected

@@ -95,17 +95,38 @@ proc chain_start {port} {
   error "edit: no flop after $port"
 }
 
+# Remove a group, its flop taken out of its chain first
+proc remove_group {group} {
+  if {[$::block findInst ${group}_flop] ne "NULL"} {
+    bypass ${group}_flop
+  }
+  foreach cell [group_cells $group] {
+    odb::dbInst_destroy $cell
+  }
+  odb::dbNet_destroy [net ${group}_low]
+  odb::dbNet_destroy [net ${group}_high]
+}
+
 set group spare_g05
 switch $::env(EDIT) {
   unchanged {}
 
   group_removed {
-    bypass ${group}_flop
-    foreach cell [group_cells $group] {
-      odb::dbInst_destroy $cell
+    remove_group $group
+  }
+
+  odd_groups_removed {
+    set numbers {}
+    foreach found [$block getInsts] {
+      if {[regexp {^spare_g(\d+)_} [$found getName] -> number]} {
+        lappend numbers $number
+      }
     }
-    odb::dbNet_destroy [net ${group}_low]
-    odb::dbNet_destroy [net ${group}_high]
+    foreach number [lsort -unique $numbers] {
+      if {[scan $number %d] % 2} {
+        remove_group spare_g$number
+      }
+    }
   }
 
   group_moved {
