@@ -973,6 +973,13 @@ Global routing decides which way each wire goes, and its overflow is the
 measure: it must end at zero at every level before detailed routing
 starts. The run records give the router's own crossings at these cuts.
 
+In run 016 the head ends its global routing with no overflow. The lane's
+first global route has none, and its repairs on the global routes leave
+2 tracks. The top's first global route leaves 15 tracks (129 in the
+released top), one track over on each edge, in the band west of the head,
+and its repairs leave 44 there. Detailed routing clears both with no DRC
+error. Both misses stand in the pending list with their attempts.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -1004,13 +1011,21 @@ reach, because legalization spreads a group over a few rows. Groups stand
 at least 4 um from a partition's SRAMs and 8 um from the ends of the head's
 SRAM pin channels.
 
-========  ==========================  ======  =====  =====
-Level     Reach from a group          Groups  Cells  Flops
-========  ==========================  ======  =====  =====
-mre_lane  every row point, 15 um      31      434    31
-mre_head  every row point, 15 um      12      168    12
-mre_top   every own cell, 30 um       30      414    24
-========  ==========================  ======  =====  =====
+========  ===============================  ======  =====  =====
+Level     Reach from a group               Groups  Cells  Flops
+========  ===============================  ======  =====  =====
+mre_lane  every row point, 15 um           31      434    31
+mre_head  every row point, 15 um           12      168    12
+mre_top   every own logic cell, 30 um      30      414    24
+========  ===============================  ======  =====  =====
+
+At the top the reach is judged over the logic cells and not over buffers
+(``BUF*`` and ``HB*``). The repairs after placement put buffers along long
+wires in the strips, the channels and at the die's edges, where no logic
+stands and no group was placed, and a metal-only change never edits a
+buffer. The spare check reports the buffers' largest distance apart: 52.6
+um on the routed top of run 016, against 26.6 um over its 5,573 logic
+cells.
 
 Timing at 940 ps
 ~~~~~~~~~~~~~~~~
@@ -1062,6 +1077,25 @@ alone at the clock tree. Hold waits for the global routes, on which the
 top's registers take the clock later than the tree's placement estimates
 give, and is then repaired to 15 ps, and again on the extracted routes.
 Hold buffers are counted per level against the released top's 1,307.
+
+The hold buffers that each stage put in, in run 016:
+
+========  ===========  ============  ==============  ==================
+Level     Clock tree   Global route  Detailed route  In the final DEF
+========  ===========  ============  ==============  ==================
+mre_lane  3,110        586           24              3,720 (3,352)
+mre_head  1,071        319           4               1,394 (1,347)
+mre_top   2 (placed)   1,508         115             1,510 (2,106)
+========  ===========  ============  ==============  ==================
+
+The last column gives the cells named by the hold repair in each final
+DEF, with the released 975 ps layout's in parentheses. The top's clock
+tree stage puts in none where the released one put in 1,307 (its 2 come
+from the repair after placement), and its routed DEF holds 596 fewer hold
+buffers. In the routed top 404 of them stand in the band west of the
+head, on the crossings from the AXI registers into the table path's
+operation registers, where the top's global routing still overflows, as
+the floorplan above gives.
 
 Known risks
 -----------
