@@ -47,12 +47,14 @@ name = "mre_lane"
 lef = "build/940b/mre_lane/views/mre_lane.lef"
 gds = "$lane_base/6_final.gds"
 lib = { slow = "build/940b/mre_lane/views/mre_lane_slow.lib", typical = "build/940b/mre_lane/views/mre_lane_typical.lib", fast = "build/940b/mre_lane/views/mre_lane_fast.lib" }
+report = "build/signoff_940b/mre_lane/report.json"
 
 [[macro]]
 name = "mre_head"
 lef = "build/940b/mre_head/views/mre_head.lef"
 gds = "$head_base/6_final.gds"
 lib = { slow = "build/940b/mre_head/views/mre_head_slow.lib", typical = "build/940b/mre_head/views/mre_head_typical.lib", fast = "build/940b/mre_head/views/mre_head_fast.lib" }
+report = "build/signoff_940b/mre_head/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
