@@ -93,7 +93,8 @@ set sta_gated_clock_checks_enabled 1
 # arrivals that the SDC asked for, and those miss the port loads set beside them.
 read_spef $top_spef
 
-# Count the drivers without parasitics that drive a load. Unused AXI address bits have none.
+# Count the drivers without parasitics that drive a load. Unused AXI address bits have none, and
+# the spare gates' open outputs have no net at all, so they are counted apart.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set lines [split $annotation \n]
 set first [lsearch -regexp $lines {^Found \d+ unannotated drivers}]
@@ -102,6 +103,7 @@ if {$first < 0} {
 }
 set unannotated 0
 set listed 0
+set open 0
 foreach name [lrange $lines $first+1 end] {
   set name [string trim $name]
   if {[string match Found* $name]} break
@@ -112,12 +114,17 @@ foreach name [lrange $lines $first+1 end] {
     set net [get_nets -quiet $name]
   } elseif {[llength [get_pins -quiet $name]]} {
     set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {![llength $net]} {
+      incr open
+      continue
+    }
   }
   if {![llength $net] || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
     incr unannotated
     say "unannotated driver $name"
   }
 }
+say "$open open outputs on no net, not counted"
 record "unannotated $unannotated of $listed"
 
 # reference register of the port budgets
