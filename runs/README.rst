@@ -268,6 +268,21 @@ setup uncertainty, with ideal clocks before the clock tree.
      - as runs 013 and 014
      - `015 release 1.2`_
 
+   * - 016
+     - 82ec4e4
+     - every level
+     - the 940 ps base revision built alone: SIGNOFF PASS at every level
+       with no post-route stage, own checks passing but flat setup -4.3
+       on one scan input path; trial metal-only version change with the
+       base layers unchanged
+     - +0.8, +31.9, +8.9
+     - 0
+     - +1.8, +2.3, +6.4 FF
+     - 2, 0, 44 (first route 0, 0, 15)
+     - pass
+     - 98,450 design and 2,318 spare cells
+     - `016 base 940b`_
+
 .. _001 first placement: 001_first_placement.rst
 .. _002 top scan ports: 002_top_scan_ports.rst
 .. _003 every level placed: 003_every_level_placed.rst
@@ -283,3 +298,4 @@ setup uncertainty, with ideal clocks before the clock tree.
 .. _013 release 1.1: 013_release_1_1.rst
 .. _014 pruning 940p: 014_pruning_940p.rst
 .. _015 release 1.2: 015_release_1_2.rst
+.. _016 base 940b: 016_base_940b.rst
