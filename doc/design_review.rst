@@ -287,7 +287,10 @@ tests given for them.
        balanced to the top's registers on the global routes, and a
        post-route timing stage only where sign-off still needs one.
      - Flat timing at 940 ps through the hierarchy and each level's whole
-       sign-off on the revision's databases (``make signoff-940b``).
+       sign-off on the revision's databases (``make signoff-940b``). Run
+       016 (not a release run): SIGNOFF PASS at every level without a
+       post-route stage; flat setup misses by 4.3 ps on one scan input
+       path into lane 3, which the lane's margin does not cover.
    * - DR20
      - The tie patch in the revision with pruning's copy, or a change of
        the outline script, the head's SRAM placement or the shared build
@@ -314,7 +317,9 @@ tests given for them.
      - The spare-cell check on the top's final DEF (all 16 cells under
        their wrapper names, each within 5 um of its register, exactly one
        of each pair connected), seen to fail on its bad inputs, and the
-       trial metal-only version change.
+       trial metal-only version change. Run 016: the check passed on the
+       top's final DEF, and the trial set version 3 with base_layers
+       unchanged under sign-off's frozen check.
    * - DR22
      - At the top the nearest-flop rule of the stitch would put a core_clk
        spare flop near the AXI pins on an axi_clk chain, and the AXI side
@@ -324,7 +329,9 @@ tests given for them.
        region (axi_clk in the AXI area), and is inserted before the chains
        are stitched, which share the flops out by clock domain.
      - The spare-cell check's clock and chain items and the scan shift
-       check on the top's routed netlist.
+       check on the top's routed netlist. Run 016: 6 spare flops on
+       axi_clk and 18 on core_clk, each on the clock of its nearest flop,
+       every chain within one domain, scan shift passing.
    * - DR23
      - The top's core chains hold 354 to 355 flops, and groups in the
        strips, whose nearest flops are the band's tap registers, would push
@@ -334,9 +341,14 @@ tests given for them.
      - The chain limit stays 360. Groups in the copy strip and the ingress
        strip hold no flop. The top's group count follows from its cells:
        a hexagonal grid sized to the reach, filled where a cell is out of
-       reach and thinned where a group can be spared.
+       reach and thinned where a group can be spared. The reach is judged
+       over the top's logic cells, because the repairs after placement
+       add buffers along long wires, which a metal-only change never
+       edits, and the buffers' distance is reported apart.
      - The spare-cell check's reach figure and chain lengths on the top's
-       DEF, and the scan shift check.
+       DEF, and the scan shift check. Run 016: 30 groups, reach 26.6 um
+       over the logic cells (buffers 52.6 um, not judged), chains of at
+       most 358 flops, scan shift passing.
    * - none
      - Copy and ready outputs were said to miss their 40% and 50%
        budgets once 500 ps of clock insertion was added.

@@ -299,7 +299,8 @@ The 940 ps base revision holds groups of spare cells (two inverters, two
 buffers, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2 and, outside the
 top's strips, a scan flop) with their own tie cells, named
 ``spare_gNN_KIND``. Every row point of a partition lies within 15 um of a
-group and every cell of the top's own logic within 30 um. A spare gate's
+group and every logic cell of the top within 30 um (the top's buffers,
+which the repairs add along long wires, lie up to 53 um from one). A spare gate's
 inputs rest on its group's ties and its output is open. A spare flop is
 clocked by the ungated tree of its region's clock, its D is tied low, and
 it sits on a scan chain.
@@ -315,7 +316,10 @@ The ID version field is driven by eight tie wrappers
 TIELO cell beside its read-data register, one of them connected. To set a
 new version, connect the other cell of each bit that changes and
 disconnect the first. The cells stay in place, so the change is in the
-metal layers alone.
+metal layers alone. ``make route-940b-trial`` makes version 3 this way on
+a copy of the routed top, and ``make equiv-940b-trial-all`` and ``make
+signoff-940b-trial`` prove it and check that no base layer changed (run
+016).
 
 Rebuilding a revision
 ---------------------
