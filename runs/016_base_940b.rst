@@ -15,9 +15,10 @@ below in between and taken back, and every rebuild from these inputs
 gave byte-identical final DEFs. Each level was then signed off whole with
 ``--record``, one at a time (``signoff run signoff/LEVEL_940b.toml
 --record``), with the configurations of commit 82ec4e4. The lane's last
-whole run came after a trial (below), with the tree at commit 9cd50f2,
-whose changes after 82ec4e4 are the testbench patch and the flat check's
-count of open outputs.
+and the head's and the top's last whole runs came after a trial
+(below), with the tree at commits 9cd50f2 and 9a1e1ac, whose changes
+after 82ec4e4 are the testbench patch, the flat check's count of open
+outputs and documents.
 
 First reading of the top
 ------------------------
@@ -28,9 +29,10 @@ results folder, where make writes none, so every check that loads the
 design failed on a missing file. With the views read from
 build/940b/LEVEL/views, the top passed every check but levels and record
 (levels needs the partitions' own runs on the same GDS, record needs
-``--record``). The partitions' GDS were rewritten once with a new write
-date, by a make call that found their layout scripts newer, so the
-partitions were signed off again on the GDS that the top reads.
+``--record``). The partitions' GDS were rewritten with new write dates,
+and byte-identical DEFs, by make calls that found their layout scripts
+or views newer, so each partition was signed off again on the GDS that
+the top reads, and the top last, after the head's second run.
 
 Results
 -------
@@ -77,6 +79,24 @@ Results
    * - SLVT share (lane, head, top)
      - 0.1%, 0%, 1.0%
      - 1.4%, 3.3%, 7.1%
+
+Lines of each level's last whole sign-off (lane, head, top)::
+
+  PASS  slack        36 of 36 items passed, 76 s
+  PASS  drc          3 of 3 items passed, 292 s
+  SIGNOFF PASS mre_lane_940b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  PASS  slack        36 of 36 items passed, 24 s
+  PASS  drc          3 of 3 items passed, 246 s
+  SIGNOFF PASS mre_head_940b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  PASS  frozen       4 of 4 items passed, 201 s
+  PASS  slack        48 of 48 items passed, 381 s
+  PASS  drc          3 of 3 items passed, 1416 s
+  PASS  levels       2 of 2 items passed, 0 s
+  SIGNOFF PASS mre_top_940b: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The record check is not applicable under ``--record``, which wrote the
+revision's rows of runs/signoff.csv. The partitions' levels check is not
+applicable because they hold no hardened block.
 
 No post-route timing stage was run: every level met sign-off's timing at
 940 ps from the flow. The head's setup margin comes from the 45 ps

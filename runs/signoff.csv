@@ -85,6 +85,58 @@ mre_head_940,setup_slack_ns,0.007669
 mre_head_940,synth_cells,3573
 mre_head_940,timed_endpoints,8176
 mre_head_940,wire_length_um,60728.7
+mre_head_940b,bench_copy_rate_dr2_alone_lane0_pct,100
+mre_head_940b,bench_copy_rate_dr2_alone_lane1_pct,100
+mre_head_940b,bench_copy_rate_dr2_alone_lane2_pct,100
+mre_head_940b,bench_copy_rate_dr2_alone_lane3_pct,100
+mre_head_940b,bench_copy_rate_dr2_alone_pct,100
+mre_head_940b,bench_copy_rate_dr2_four_lane0_pct,100
+mre_head_940b,bench_copy_rate_dr2_four_lane1_pct,100
+mre_head_940b,bench_copy_rate_dr2_four_lane2_pct,100
+mre_head_940b,bench_copy_rate_dr2_four_lane3_pct,100
+mre_head_940b,bench_copy_rate_dr2_four_pct,100
+mre_head_940b,bench_copy_rate_dr2_two_lane0_pct,100
+mre_head_940b,bench_copy_rate_dr2_two_lane1_pct,100
+mre_head_940b,bench_copy_rate_dr2_two_pct,100
+mre_head_940b,bench_copy_rate_lane0_pct,100
+mre_head_940b,bench_copy_rate_lane1_pct,100
+mre_head_940b,bench_copy_rate_lane2_pct,100
+mre_head_940b,bench_copy_rate_lane3_pct,100
+mre_head_940b,bench_copy_rate_pct,100
+mre_head_940b,bench_copy_rate_pruning_alone_lane1_pct,100
+mre_head_940b,bench_copy_rate_pruning_alone_pct,100
+mre_head_940b,bench_copy_rate_pruning_lane0_pct,100
+mre_head_940b,bench_copy_rate_pruning_lane1_pct,100
+mre_head_940b,bench_copy_rate_pruning_lane2_pct,100
+mre_head_940b,bench_copy_rate_pruning_lane3_pct,100
+mre_head_940b,bench_copy_rate_pruning_pct,100
+mre_head_940b,bench_copy_rate_random_lane0_pct,100
+mre_head_940b,bench_copy_rate_random_lane1_pct,100
+mre_head_940b,bench_copy_rate_random_lane2_pct,100
+mre_head_940b,bench_copy_rate_random_lane3_pct,100
+mre_head_940b,bench_copy_rate_random_pct,100
+mre_head_940b,bench_cycles,13201
+mre_head_940b,bench_first_copy_cycles,12
+mre_head_940b,bench_intake_rate_dr2_four_pct,100
+mre_head_940b,bench_intake_rate_dr2_two_pct,100
+mre_head_940b,bench_intake_rate_dr3_pct,100
+mre_head_940b,bench_intake_rate_pct,100
+mre_head_940b,bench_intake_rate_pruning_pct,100
+mre_head_940b,bench_pruned_slots,256
+mre_head_940b,bench_workload_from_ns,9608
+mre_head_940b,bench_workload_to_ns,12533
+mre_head_940b,cell_area_um2,1084.49
+mre_head_940b,core_area_um2,4482.48
+mre_head_940b,die_area_um2,4928.04
+mre_head_940b,excepted_endpoints,0
+mre_head_940b,exceptions,2
+mre_head_940b,hold_slack_ns,0.002323
+mre_head_940b,period_ns,0.94
+mre_head_940b,power_mw,25.6233
+mre_head_940b,setup_slack_ns,0.031911
+mre_head_940b,synth_cells,3597
+mre_head_940b,timed_endpoints,8200
+mre_head_940b,wire_length_um,56166.9
 mre_head_940p,bench_copy_rate_dr2_alone_lane0_pct,100
 mre_head_940p,bench_copy_rate_dr2_alone_lane1_pct,100
 mre_head_940p,bench_copy_rate_dr2_alone_lane2_pct,100
@@ -223,6 +275,58 @@ mre_lane_940,setup_slack_ns,0.001633
 mre_lane_940,synth_cells,14122
 mre_lane_940,timed_endpoints,21312
 mre_lane_940,wire_length_um,150426
+mre_lane_940b,bench_copy_rate_dr2_alone_lane0_pct,100
+mre_lane_940b,bench_copy_rate_dr2_alone_lane1_pct,100
+mre_lane_940b,bench_copy_rate_dr2_alone_lane2_pct,100
+mre_lane_940b,bench_copy_rate_dr2_alone_lane3_pct,100
+mre_lane_940b,bench_copy_rate_dr2_alone_pct,100
+mre_lane_940b,bench_copy_rate_dr2_four_lane0_pct,100
+mre_lane_940b,bench_copy_rate_dr2_four_lane1_pct,100
+mre_lane_940b,bench_copy_rate_dr2_four_lane2_pct,100
+mre_lane_940b,bench_copy_rate_dr2_four_lane3_pct,100
+mre_lane_940b,bench_copy_rate_dr2_four_pct,100
+mre_lane_940b,bench_copy_rate_dr2_two_lane0_pct,100
+mre_lane_940b,bench_copy_rate_dr2_two_lane1_pct,100
+mre_lane_940b,bench_copy_rate_dr2_two_pct,100
+mre_lane_940b,bench_copy_rate_lane0_pct,100
+mre_lane_940b,bench_copy_rate_lane1_pct,100
+mre_lane_940b,bench_copy_rate_lane2_pct,100
+mre_lane_940b,bench_copy_rate_lane3_pct,100
+mre_lane_940b,bench_copy_rate_pct,100
+mre_lane_940b,bench_copy_rate_pruning_alone_lane1_pct,100
+mre_lane_940b,bench_copy_rate_pruning_alone_pct,100
+mre_lane_940b,bench_copy_rate_pruning_lane0_pct,100
+mre_lane_940b,bench_copy_rate_pruning_lane1_pct,100
+mre_lane_940b,bench_copy_rate_pruning_lane2_pct,100
+mre_lane_940b,bench_copy_rate_pruning_lane3_pct,100
+mre_lane_940b,bench_copy_rate_pruning_pct,100
+mre_lane_940b,bench_copy_rate_random_lane0_pct,100
+mre_lane_940b,bench_copy_rate_random_lane1_pct,100
+mre_lane_940b,bench_copy_rate_random_lane2_pct,100
+mre_lane_940b,bench_copy_rate_random_lane3_pct,100
+mre_lane_940b,bench_copy_rate_random_pct,100
+mre_lane_940b,bench_cycles,13201
+mre_lane_940b,bench_first_copy_cycles,12
+mre_lane_940b,bench_intake_rate_dr2_four_pct,100
+mre_lane_940b,bench_intake_rate_dr2_two_pct,100
+mre_lane_940b,bench_intake_rate_dr3_pct,100
+mre_lane_940b,bench_intake_rate_pct,100
+mre_lane_940b,bench_intake_rate_pruning_pct,100
+mre_lane_940b,bench_pruned_slots,256
+mre_lane_940b,bench_workload_from_ns,9608
+mre_lane_940b,bench_workload_to_ns,12533
+mre_lane_940b,cell_area_um2,3395.67
+mre_lane_940b,core_area_um2,13456.5
+mre_lane_940b,die_area_um2,14174.6
+mre_lane_940b,excepted_endpoints,0
+mre_lane_940b,exceptions,2
+mre_lane_940b,hold_slack_ns,0.001824
+mre_lane_940b,period_ns,0.94
+mre_lane_940b,power_mw,43.4631
+mre_lane_940b,setup_slack_ns,0.000785
+mre_lane_940b,synth_cells,14250
+mre_lane_940b,timed_endpoints,21382
+mre_lane_940b,wire_length_um,157094
 mre_lane_940p,bench_copy_rate_dr2_alone_lane0_pct,100
 mre_lane_940p,bench_copy_rate_dr2_alone_lane1_pct,100
 mre_lane_940p,bench_copy_rate_dr2_alone_lane2_pct,100
@@ -361,6 +465,58 @@ mre_top_940,setup_slack_ns,0.000717
 mre_top_940,synth_cells,5517
 mre_top_940,timed_endpoints,13272
 mre_top_940,wire_length_um,502507
+mre_top_940b,bench_copy_rate_dr2_alone_lane0_pct,100
+mre_top_940b,bench_copy_rate_dr2_alone_lane1_pct,100
+mre_top_940b,bench_copy_rate_dr2_alone_lane2_pct,100
+mre_top_940b,bench_copy_rate_dr2_alone_lane3_pct,100
+mre_top_940b,bench_copy_rate_dr2_alone_pct,100
+mre_top_940b,bench_copy_rate_dr2_four_lane0_pct,100
+mre_top_940b,bench_copy_rate_dr2_four_lane1_pct,100
+mre_top_940b,bench_copy_rate_dr2_four_lane2_pct,100
+mre_top_940b,bench_copy_rate_dr2_four_lane3_pct,100
+mre_top_940b,bench_copy_rate_dr2_four_pct,100
+mre_top_940b,bench_copy_rate_dr2_two_lane0_pct,100
+mre_top_940b,bench_copy_rate_dr2_two_lane1_pct,100
+mre_top_940b,bench_copy_rate_dr2_two_pct,100
+mre_top_940b,bench_copy_rate_lane0_pct,100
+mre_top_940b,bench_copy_rate_lane1_pct,100
+mre_top_940b,bench_copy_rate_lane2_pct,100
+mre_top_940b,bench_copy_rate_lane3_pct,100
+mre_top_940b,bench_copy_rate_pct,100
+mre_top_940b,bench_copy_rate_pruning_alone_lane1_pct,100
+mre_top_940b,bench_copy_rate_pruning_alone_pct,100
+mre_top_940b,bench_copy_rate_pruning_lane0_pct,100
+mre_top_940b,bench_copy_rate_pruning_lane1_pct,100
+mre_top_940b,bench_copy_rate_pruning_lane2_pct,100
+mre_top_940b,bench_copy_rate_pruning_lane3_pct,100
+mre_top_940b,bench_copy_rate_pruning_pct,100
+mre_top_940b,bench_copy_rate_random_lane0_pct,100
+mre_top_940b,bench_copy_rate_random_lane1_pct,100
+mre_top_940b,bench_copy_rate_random_lane2_pct,100
+mre_top_940b,bench_copy_rate_random_lane3_pct,100
+mre_top_940b,bench_copy_rate_random_pct,100
+mre_top_940b,bench_cycles,13201
+mre_top_940b,bench_first_copy_cycles,12
+mre_top_940b,bench_intake_rate_dr2_four_pct,100
+mre_top_940b,bench_intake_rate_dr2_two_pct,100
+mre_top_940b,bench_intake_rate_dr3_pct,100
+mre_top_940b,bench_intake_rate_pct,100
+mre_top_940b,bench_intake_rate_pruning_pct,100
+mre_top_940b,bench_pruned_slots,256
+mre_top_940b,bench_workload_from_ns,9608
+mre_top_940b,bench_workload_to_ns,12533
+mre_top_940b,cell_area_um2,1777.21
+mre_top_940b,core_area_um2,102951
+mre_top_940b,die_area_um2,104285
+mre_top_940b,excepted_endpoints,0
+mre_top_940b,exceptions,2
+mre_top_940b,hold_slack_ns,0.006357
+mre_top_940b,period_ns,0.94
+mre_top_940b,power_mw,203.179
+mre_top_940b,setup_slack_ns,0.008894
+mre_top_940b,synth_cells,5566
+mre_top_940b,timed_endpoints,13320
+mre_top_940b,wire_length_um,298009
 mre_top_940p,bench_copy_rate_dr2_alone_lane0_pct,100
 mre_top_940p,bench_copy_rate_dr2_alone_lane1_pct,100
 mre_top_940p,bench_copy_rate_dr2_alone_lane2_pct,100
