@@ -107,15 +107,16 @@ $(foreach level,$(PRUNING_LEVELS),equiv-940p-job-frozen-$(level)): equiv-940p-jo
 	if [ $$status -eq 1 ]; then echo "equiv-940p: $* differs from the frozen RTL, as it must"; \
 	else echo "equiv-940p: $* NOT found different from the frozen RTL (exit $$status), FAIL"; exit 1; fi
 
-# The 940 ps base revision: each level's routed netlist against the revision's own RTL, with the
-# revision's synthesis stages as hints. Spare cells have no counterpart in the RTL.
+# The 940 ps base revision: each level's final netlist, the top's after its post-route stage,
+# against the revision's own RTL, with the revision's synthesis stages as hints. Spare cells have
+# no counterpart in the RTL.
 .PHONY: $(foreach level,$(EQUIV_LEVELS),equiv-940b-$(level))
 $(foreach level,$(EQUIV_LEVELS),equiv-940b-$(level)): equiv-940b-%: $(BASE_SOURCES)/applied $(BASE_HOME)/%.f
 	$(MAKE) --no-print-directory VT_FLAVOURS="RVT LVT SLVT" EQUIV_FILE_LIST=$(BASE_HOME)/$*.f \
 	  EQUIV_SYNTH_DIR=$(BASE_HOME)/synth equiv-940b-run-$*
 
 $(foreach level,$(EQUIV_LEVELS),equiv-940b-run-$(level)): equiv-940b-run-%:
-	$(call equiv_job,$*,$(BASE),$(call base_results,$*)/6_final.v,scan_en=0,scan_out)
+	$(call equiv_job,$*,$(BASE),$(call base_final,$*)/6_final.v,scan_en=0,scan_out)
 
 # The metal-only trial of the 940 ps base revision at the top: its routed netlist against the
 # version-3 RTL, with that RTL's own synthesis stages as hints, and against the revision's own RTL,
