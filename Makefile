@@ -15,7 +15,7 @@ include scripts/checks.mk
 include eco/eco.mk
 include flow/handoff/handoff.mk
 
-.PHONY: help ci ci-layout ci-checks function early signoff signoff-940 check-floorplan-cases check-global-place-cases docs
+.PHONY: help ci ci-layout ci-checks function early signoff signoff-released signoff-940 check-floorplan-cases check-global-place-cases docs
 
 help:
 	@echo "make ci                 the checks that run on every landing"
@@ -72,9 +72,21 @@ ci: function function-940p function-940b ci-layout ci-checks
 # Every level from the sources to GDS, the head's timing round at 975 ps, each level signed off
 # whole in turn with its figures recorded, then the flow's routed timing against sign-off's, the
 # partition boundaries, the own checks, the 940 ps revisions from these databases, and the 940 ps
-# base revision from its own layout.
+# base revision from its own layout. That layout reads nothing that the released revisions build,
+# so it runs beside them from the start, with its log in build/logs; its sign-off runs after
+# theirs, so that one whole sign-off runs at a time.
 SIGNOFF_RECORD ?= --record
 signoff:
+	$(MAKE) $(SEQ_LIBS)
+	mkdir -p build/logs
+	$(MAKE) layout-940b > build/logs/layout-940b.log 2>&1 & layout=$$!; \
+	$(MAKE) signoff-released; status=$$?; \
+	wait $$layout; echo "layout-940b: exit $$?, log build/logs/layout-940b.log"; tail -5 build/logs/layout-940b.log; \
+	$(MAKE) signoff-940b || status=1; \
+	exit $$status
+
+# the released revisions: 975 ps, 940 ps and 940 ps with pruning
+signoff-released:
 	$(MAKE) final-mre_lane views-mre_lane final-mre_head views-mre_head final-mre_top
 	$(MAKE) eco-975
 	$(MAKE) place-mre_lane place-mre_head place-mre_top report-mre_lane report-mre_head report-mre_top
@@ -89,7 +101,6 @@ signoff:
 	$(MAKE) -k check-own-cases || status=1; \
 	$(MAKE) signoff-940 || status=1; \
 	$(MAKE) signoff-940p || status=1; \
-	$(MAKE) signoff-940b || status=1; \
 	exit $$status
 
 # The 940 ps revision: the ECO rounds from the frozen 975 ps databases, the rounds' netlists against

@@ -81,6 +81,9 @@ base_scripts = $(wildcard $(BASE)/$(1)/*.tcl $(BASE)/$(1)/*.mk $(BASE)/common/*.
   flow/$(1)/config.mk $(if $(filter mre_top,$(1)),,flow/common/config.mk) flow/common/dont_use.txt
 base_placed_db = $(call base_results,$(1))/$(if $(filter mre_top,$(1)),3_6_place_repair_timing,3_place).odb
 
+# the top's post-route timing stage, and base_final, the folder of each level's final database
+include $(BASE)/eco.mk
+
 define base_rules
 .PHONY: floorplan-940b-$(1) place-940b-$(1) cts-940b-$(1) grt-940b-$(1) route-940b-$(1) final-940b-$(1)
 
@@ -119,12 +122,15 @@ $(call base_results,$(1))/5_route.odb: $(call base_results,$(1))/5_1_grt.odb
 	  $(call base_results,$(1))/6_*
 	$$(call base_orfs,$(1),route,backend)
 
-final-940b-$(1): $(BASE_HOME)/$(1)/final.def
-$(BASE_HOME)/$(1)/final.def: $(call base_results,$(1))/5_route.odb $(if $(filter mre_top,$(1)),$(BASE_PARTITION_GDS))
+$(call base_results,$(1))/6_final.odb: $(call base_results,$(1))/5_route.odb $(if $(filter mre_top,$(1)),$(BASE_PARTITION_GDS))
 	rm -f $(call base_results,$(1))/6_*
 	$$(call base_orfs,$(1),finish,backend)
-	$$(call pnr_script,flow/common/export.tcl,PLACED_DB=$(call base_results,$(1))/6_final.odb OUTPUT=$(BASE_HOME)/$(1)/final)
-	cp $(call base_results,$(1))/6_final.gds $(BASE_HOME)/$(1)/final.gds
+
+# the level's final database, after the top's post-route stage, as every later step reads it
+final-940b-$(1): $(BASE_HOME)/$(1)/final.def
+$(BASE_HOME)/$(1)/final.def: $(call base_final,$(1))/6_final.odb
+	$$(call pnr_script,flow/common/export.tcl,PLACED_DB=$(call base_final,$(1))/6_final.odb OUTPUT=$(BASE_HOME)/$(1)/final)
+	cp $(call base_final,$(1))/6_final.gds $(BASE_HOME)/$(1)/final.gds
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call base_rules,$(level))))
 
@@ -145,11 +151,11 @@ include $(BASE)/trial/trial.mk
 # for the own checks
 .PHONY: base-reports
 $(BASE_HOME)/%/report.txt: $(SEQ_LIBS) base-reports
-	$(call pnr_script,flow/common/report_place.tcl,LEVEL=$* PLACED_DB=$(call base_results,$*)/6_final.odb \
+	$(call pnr_script,flow/common/report_place.tcl,LEVEL=$* PLACED_DB=$(call base_final,$*)/6_final.odb \
 	  REPORT_OUTPUT=$(abspath $@) VIEW_LIBS="$(if $(filter mre_top,$*),$(foreach level,$(PARTITIONS),$(abspath \
 	  $(BASE_HOME)/$(level)/views/$(level)_slow.lib)))") > $(dir $@)report.log 2>&1 \
 	  || { tail -20 $(dir $@)report.log; exit 1; }
-	grep -v '^ *\(FILLER\|TAPCELL\|DECAP\)[A-Za-z0-9_]* [^ ]* ();$$' $(call base_results,$*)/6_final.v > $(dir $@)netlist.v
+	grep -v '^ *\(FILLER\|TAPCELL\|DECAP\)[A-Za-z0-9_]* [^ ]* ();$$' $(call base_final,$*)/6_final.v > $(dir $@)netlist.v
 
 .PHONY: check-940b-scan check-940b-xprop check-940b-vt check-940b-latency check-940b-spares check-940b-own
 
@@ -191,19 +197,24 @@ check-940b-own: check-940b-scan check-940b-xprop check-940b-vt check-940b-latenc
 .PHONY: image-940b
 image-940b:
 	mkdir -p $(BASE_HOME)/img
-	$(foreach level,$(LAYOUT_LEVELS),$(KLAYOUT_PYTHON) scripts/mark_image.py --gds $(call base_results,$(level))/6_final.gds \
-	  --def $(call base_results,$(level))/6_final.def --mark "spare_*" $(if $(filter mre_top,$(level)),"u_axi.u_version*") \
+	$(foreach level,$(LAYOUT_LEVELS),$(KLAYOUT_PYTHON) scripts/mark_image.py --gds $(call base_final,$(level))/6_final.gds \
+	  --def $(call base_final,$(level))/6_final.def --mark "spare_*" $(if $(filter mre_top,$(level)),"u_axi.u_version*") \
 	  --size $(if $(filter mre_top,$(level)),6,1.5) --out $(BASE_HOME)/img/$(level).png || exit 1;)
 
-# The revision from its sources: every level to GDS with its views, each level's netlist against
-# the revision's RTL, the own checks, each level signed off whole in turn with its figures
-# recorded, then flat timing at 940 ps and the IR-drop split.
-signoff-940b:
+# every level to GDS with its views, the top after its post-route stage
+.PHONY: layout-940b
+layout-940b:
 	$(MAKE) final-940b-mre_lane views-940b-mre_lane final-940b-mre_head views-940b-mre_head
 	$(MAKE) final-940b-mre_top
+
+# The revision from its sources: its layout, each level's netlist against the revision's RTL, the
+# own checks and the spare check's bad inputs, each level signed off whole in turn with its
+# figures recorded, then flat timing at 940 ps and the IR-drop split.
+signoff-940b:
+	$(MAKE) layout-940b
 	status=0; \
 	$(MAKE) -k $(foreach level,$(LAYOUT_LEVELS),equiv-940b-$(level)) || status=1; \
-	$(MAKE) -k check-940b-own || status=1; \
+	$(MAKE) -k check-940b-own check-spares-cases || status=1; \
 	for level in mre_lane mre_head mre_top; do \
 	  $(SIGNOFF) run signoff/$${level}_$(BASE).toml $(SIGNOFF_RECORD) --out $(SIGNOFF_940B)/$$level || status=1; \
 	done; \

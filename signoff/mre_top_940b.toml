@@ -8,15 +8,15 @@ power.workload = "test=workload +period_ns=0.94"
 related_clocks = [["core_clk", "axi_clk"]]
 
 [vars]
-# the revision's own layout
-base = "build/940b/mre_top/results/asap7/mre_top/base"
+# the revision's own layout: the top after its post-route timing stage, the partitions as routed
+eco = "build/940b/mre_top/results/asap7/mre_top/eco940b_1"
 lane_base = "build/940b/mre_lane/results/asap7/mre_lane/base"
 head_base = "build/940b/mre_head/results/asap7/mre_head/base"
 
 [files]
 synth = "build/940b/synth/mre_top.v"
-def = "$base/6_final.def"
-gds = "$base/6_final.gds"
+def = "$eco/6_final.def"
+gds = "$eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -7,7 +7,7 @@ TRIAL = version3
 TRIAL_HOME = $(BASE_HOME)/trial
 TRIAL_SOURCES = $(TRIAL_HOME)/src
 TRIAL_PATCHES = $(BASE_PATCHES) $(BASE)/trial/$(TRIAL).patch
-TRIAL_START_DB = $(call base_results,mre_top)/6_final.odb
+TRIAL_START_DB = $(call base_final,mre_top)/6_final.odb
 TRIAL_SIGNOFF = signoff/trial/mre_top_$(BASE)_$(TRIAL).toml
 TRIAL_CHECKS ?= frozen
 
@@ -31,8 +31,8 @@ $(TRIAL_HOME)/synth/mre_top.v: $(TRIAL_HOME)/mre_top.f $(BASE_HOME)/constraints/
     flow/common/dont_use.txt
 	$(call synthesize_variant,mre_top,$<,$(BASE_HOME)/constraints/mre_top.sdc,$(TRIAL_HOME)/synth,$(BASE_FLAVOURS),$(PARTITIONS))
 
-# The change on a copy of the routed top. The revision's own database is only read, and nothing
-# here remakes it: a missing one stops the rule.
+# The change on a copy of the routed top after its post-route stage. The revision's own database
+# is only read.
 route-940b-trial: $(TRIAL_HOME)/6_final.def
 $(TRIAL_HOME)/6_final.def: $(TRIAL_START_DB) $(BASE)/trial/$(TRIAL).tcl
 	mkdir -p $(TRIAL_HOME)

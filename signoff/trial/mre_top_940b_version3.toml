@@ -8,8 +8,9 @@ power.workload = "test=workload +period_ns=0.94"
 related_clocks = [["core_clk", "axi_clk"]]
 
 [vars]
-# the revision's routed top, the start of the trial, and the trial's own folder
-base = "build/940b/mre_top/results/asap7/mre_top/base"
+# the revision's routed top after its post-route timing stage, the start of the trial, and the
+# trial's own folder
+eco = "build/940b/mre_top/results/asap7/mre_top/eco940b_1"
 trial = "build/940b/trial"
 lane_base = "build/940b/mre_lane/results/asap7/mre_lane/base"
 head_base = "build/940b/mre_head/results/asap7/mre_head/base"
@@ -84,7 +85,7 @@ reason = "every register is 32 bits wide, so the AXI address bits 1:0 are ignore
 # The trial changes the metal layers alone, so every cell, fill included, keeps its place in the
 # revision's routed top, as do the ports, pins and outline.
 [frozen]
-start = "$base/6_final.def"
+start = "$eco/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 
 [[goal]]
