@@ -4,7 +4,8 @@
 # round at 975 ps and the top's GDS merged with it, 940 the last timing ECO round of each level
 # (ECO_ROUNDS, or ECO_LANE_ROUND and ECO_HEAD_ROUND, as eco/eco.mk takes them), 940p the last
 # round of each level in the revision with pruning, and 940b the routed results of the 940 ps base
-# revision. Every level goes to build/handoff/REVISION/LEVEL.
+# revision, the top's after its post-route timing stage. Every level goes to
+# build/handoff/REVISION/LEVEL.
 HANDOFF_REVISION ?= 975
 HANDOFF_HOME ?= build/handoff/$(HANDOFF_REVISION)
 HANDOFF_WORK = $(HANDOFF_HOME)/work
@@ -34,10 +35,10 @@ handoff_gds = $(call pruning_results,$(1))/6_final.gds
 handoff_netlist = $(call pruning_results,$(1))/6_final.v
 handoff_view_dir = $(call pruning_results,$(1))/views
 else ifeq ($(HANDOFF_REVISION),$(BASE))
-handoff_db = $(call base_results,$(1))/6_final.odb
-handoff_def = $(call base_results,$(1))/6_final.def
-handoff_gds = $(call base_results,$(1))/6_final.gds
-handoff_netlist = $(call base_results,$(1))/6_final.v
+handoff_db = $(call base_final,$(1))/6_final.odb
+handoff_def = $(call base_final,$(1))/6_final.def
+handoff_gds = $(call base_final,$(1))/6_final.gds
+handoff_netlist = $(call base_final,$(1))/6_final.v
 handoff_view_dir = $(BASE_HOME)/$(1)/views
 else
 $(if $(filter handoff,$(MAKECMDGOALS)),$(error handoff: HANDOFF_REVISION is 975, 940, 940p or 940b, not $(HANDOFF_REVISION)))
