@@ -65,7 +65,7 @@ check-floorplan-cases:
 ci-layout: check-global-place-mre_lane check-global-place-cases place-mre_lane equiv-mre_lane early report-mre_lane check-floorplan-mre_lane
 
 ci-checks: check-floorplan-cases check-latency check-latency-case check-xprop check-xprop-case check-vt-cases check-ir-split-case \
-    check-scan-mre_lane check-scan-cases-mre_lane check-handoff-case
+    check-scan-mre_lane check-scan-cases-mre_lane check-handoff-case check-handoff-pins-case
 
 ci: function function-940p function-940b ci-layout ci-checks
 

@@ -135,3 +135,20 @@ handoff: $(SEQ_LIBS)
 .PHONY: check-handoff-case
 check-handoff-case:
 	bash tests/cases/handoff/run_cases.sh
+
+# The 940 ps base revision is a drop-in for the released top: its hand-off abstract must keep the
+# outline and every pin (name, direction, use, layer and shape) of each released revision's.
+# Run after make handoff of each revision.
+.PHONY: check-handoff-pins check-handoff-pins-case
+HANDOFF_RELEASED = 975 940 940p
+check-handoff-pins:
+	status=0; \
+	for revision in $(HANDOFF_RELEASED); do \
+	  python3 scripts/compare_lef_pins.py --macro mre_top --released build/handoff/$$revision/mre_top/mre_top.lef \
+	    --new build/handoff/$(BASE)/mre_top/mre_top.lef || status=1; \
+	done; \
+	exit $$status
+
+# the comparison must reject each edited abstract
+check-handoff-pins-case:
+	bash tests/cases/lef_pins/run_cases.sh
