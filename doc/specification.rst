@@ -1066,6 +1066,27 @@ a buffer, before the top's.
 A post-route timing stage on the routed database (Vt swaps, sizing and
 buffers), proved equivalent to the revision's RTL and touching at most 4%
 of a level's cells, runs only at a level that sign-off still needs it at.
+The partitions need none. At the top, flat timing through the hierarchy
+missed setup by 4.3 ps from ``scan_in[58]`` into lane 3's first chain flop
+(run 016), while the top's own sign-off passed that path: it times the
+lane's scan pin to that flop on the lane's view, which is kinder than the
+flat design by about 13 ps there. The top's path runs from the west edge
+through its port buffer, four repair buffers, a slew buffer in RVT and the
+scan pin buffer, with 138 ps of hold slack at FF.
+
+The top's stage (``940b/eco.mk``) is the released revisions' timing round,
+run once on the top's routed database with the layout's own extraction and
+the partitions' views. Its focus is the paths from lane 3's two scan
+inputs with the least flat slack, ``scan_in[58]`` and ``scan_in[72]``,
+which must gain 20 ps on the views. It swaps their cells to the next
+faster flavour only where every pin keeps 10 ps of hold at both corners,
+and routes again only the nets whose pins changed. On run 016's database
+(run 017) it swapped 5 cells (one RVT to SLVT, four LVT to SLVT) of 13,386,
+moved none and routed no net again; the top's own setup slack went from
++8.9 to +20.5 ps and flat setup from -4.3 to +1.4 ps, whose worst path is
+now the top's own from lane 3 to ``scan_out[58]``. Every step after it
+(equivalence, the own checks, sign-off, the trial and the hand-off) reads
+the stage's database.
 
 Hold repair
 ~~~~~~~~~~~
