@@ -143,7 +143,9 @@ def write(options):
 
     commit, changed = working_tree()
     titles = {"975": "core_clk 975 ps, ID version 1", "940": "core_clk 940 ps, ID version 1",
-              "940p": "core_clk 940 ps with source LAG pruning, ID version 2"}
+              "940p": "core_clk 940 ps with source LAG pruning, ID version 2",
+              "940b": "core_clk 940 ps base-layer revision with source LAG pruning, spare cells and version ties, "
+                      "ID version 2"}
     lines = [f"Kuantan-MRE hand-off, revision {options.revision} ({titles.get(options.revision, 'unknown revision')})", ""]
     lines.append(f"Working tree: commit {commit}"
                  + (f", with uncommitted changes to {', '.join(changed)}" if changed else ", no uncommitted changes"))
