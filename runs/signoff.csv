@@ -513,7 +513,7 @@ mre_top_940b,exceptions,2
 mre_top_940b,hold_slack_ns,0.006357
 mre_top_940b,period_ns,0.94
 mre_top_940b,power_mw,203.179
-mre_top_940b,setup_slack_ns,0.008894
+mre_top_940b,setup_slack_ns,0.020488
 mre_top_940b,synth_cells,5566
 mre_top_940b,timed_endpoints,13320
 mre_top_940b,wire_length_um,298009
