@@ -21,9 +21,11 @@ and are closed by run 014 (``make signoff-940p`` at commit cf38ea8, SIGNOFF
 PASS at every level of that revision). Run 015, the clean ``make signoff``
 of release 1.2 at commit 55c8f0a, passed the same checks for all three
 revisions with the same figures, and leaves the rows as they were. DR19
-to DR23 concern the 940 ps base revision and were found in its plan. They
-stay open until a clean ``make signoff`` of all four revisions passes the
-tests given for them.
+to DR23 concern the 940 ps base revision and were found in its plan.
+They are closed by run 017, the clean ``make signoff`` of release 1.3 at
+commit 7770d1c, which passed the tests given for them with SIGNOFF PASS at
+every level of all four revisions. The base revision's global routing
+still ends with overflow at its lane and top, which DR13 covers.
 
 .. list-table::
    :header-rows: 1
@@ -285,12 +287,16 @@ tests given for them.
        head's ingress inputs, 25 ps on its other ports, 20 ps on the
        lane's), SLVT in the layout's Vt list, the partitions' clocks
        balanced to the top's registers on the global routes, and a
-       post-route timing stage only where sign-off still needs one.
+       post-route timing stage only where sign-off still needs one: at
+       the top, the released timing round focused on lane 3's two
+       weakest scan inputs (``940b/eco.mk``), 5 flavour swaps.
      - Flat timing at 940 ps through the hierarchy and each level's whole
        sign-off on the revision's databases (``make signoff-940b``). Run
-       016 (not a release run): SIGNOFF PASS at every level without a
-       post-route stage; flat setup misses by 4.3 ps on one scan input
-       path into lane 3, which the lane's margin does not cover.
+       016: SIGNOFF PASS at every level without a post-route stage, flat
+       setup -4.3 ps on one scan input path into lane 3, which the lane's
+       margin does not cover. Run 017 (release 1.3): with the top's stage,
+       SIGNOFF PASS at every level, flat setup +1.4 ps and hold +6.6 ps at
+       FF.
    * - DR20
      - The tie patch in the revision with pruning's copy, or a change of
        the outline script, the head's SRAM placement or the shared build
@@ -304,7 +310,9 @@ tests given for them.
        differs, with the released outlines as fixed values.
      - ``make signoff`` of all four revisions, with the released
        revisions' recorded figures unchanged and their hand-off manifests'
-       hashes equal to those of the last release.
+       hashes equal to those of the last release. Run 017: exit 0, every
+       released figure and every released DEF and netlist hash as in run
+       015.
    * - DR21
      - The flow's tie repair deletes every tie cell that is not dont_touch
        and inserts one per load, so each version bit's wrapper cell would
@@ -319,7 +327,8 @@ tests given for them.
        of each pair connected), seen to fail on its bad inputs, and the
        trial metal-only version change. Run 016: the check passed on the
        top's final DEF, and the trial set version 3 with base_layers
-       unchanged under sign-off's frozen check.
+       unchanged under sign-off's frozen check. Run 017: the same on the
+       top after its post-route stage.
    * - DR22
      - At the top the nearest-flop rule of the stitch would put a core_clk
        spare flop near the AXI pins on an axi_clk chain, and the AXI side
@@ -329,9 +338,9 @@ tests given for them.
        region (axi_clk in the AXI area), and is inserted before the chains
        are stitched, which share the flops out by clock domain.
      - The spare-cell check's clock and chain items and the scan shift
-       check on the top's routed netlist. Run 016: 6 spare flops on
-       axi_clk and 18 on core_clk, each on the clock of its nearest flop,
-       every chain within one domain, scan shift passing.
+       check on the top's routed netlist. Runs 016 and 017: 6 spare
+       flops on axi_clk and 18 on core_clk, each on the clock of its
+       nearest flop, every chain within one domain, scan shift passing.
    * - DR23
      - The top's core chains hold 354 to 355 flops, and groups in the
        strips, whose nearest flops are the band's tap registers, would push
@@ -346,9 +355,9 @@ tests given for them.
        add buffers along long wires, which a metal-only change never
        edits, and the buffers' distance is reported apart.
      - The spare-cell check's reach figure and chain lengths on the top's
-       DEF, and the scan shift check. Run 016: 30 groups, reach 26.6 um
-       over the logic cells (buffers 52.6 um, not judged), chains of at
-       most 358 flops, scan shift passing.
+       DEF, and the scan shift check. Runs 016 and 017: 30 groups, reach
+       26.6 um over the logic cells (buffers 52.6 um, not judged), chains
+       of at most 358 flops, scan shift passing.
    * - none
      - Copy and ready outputs were said to miss their 40% and 50%
        budgets once 500 ps of clock insertion was added.

@@ -290,7 +290,11 @@ of them. Latency, throughput and credits are the same in every revision.
 Take the 940 ps base revision for the next base-layer tape-out. Its base
 layers hold spare cells at every level, so a later fix can be made in the
 metal layers alone. The released revisions hold none, so any fix to them
-changes every mask.
+changes every mask. Its top abstract has the released outline and every
+released pin, each on the same layer and shape (``make
+check-handoff-pins`` against the hand-offs of the three released
+revisions, run 017), so it drops into the chip in place of the released
+top.
 
 Metal-only changes
 ------------------
@@ -319,7 +323,7 @@ disconnect the first. The cells stay in place, so the change is in the
 metal layers alone. ``make route-940b-trial`` makes version 3 this way on
 a copy of the routed top, and ``make equiv-940b-trial-all`` and ``make
 signoff-940b-trial`` prove it and check that no base layer changed (run
-016).
+016, and run 017 on the top after its post-route timing stage).
 
 Rebuilding a revision
 ---------------------
