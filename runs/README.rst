@@ -283,6 +283,22 @@ setup uncertainty, with ideal clocks before the clock tree.
      - 98,450 design and 2,318 spare cells
      - `016 base 940b`_
 
+   * - 017
+     - 7770d1c
+     - every level
+     - release 1.3: clean ``make signoff`` of all four revisions, SIGNOFF
+       PASS at every level and every own check passing, flat timing
+       included; the 940 ps base revision with a post-route stage of 5 Vt
+       swaps at its top; released figures and hand-off hashes as in run
+       015
+     - 940b: +0.8, +31.9, +20.5; flat +1.4
+     - 0
+     - 940b: +1.8, +2.3, +6.4 FF; flat +6.6
+     - 940b: 2, 0, 44 (first route 0, 0, 15)
+     - pass
+     - 98,450 design and 2,318 spare cells
+     - `017 release 1.3`_
+
 .. _001 first placement: 001_first_placement.rst
 .. _002 top scan ports: 002_top_scan_ports.rst
 .. _003 every level placed: 003_every_level_placed.rst
@@ -299,3 +315,4 @@ setup uncertainty, with ideal clocks before the clock tree.
 .. _014 pruning 940p: 014_pruning_940p.rst
 .. _015 release 1.2: 015_release_1_2.rst
 .. _016 base 940b: 016_base_940b.rst
+.. _017 release 1.3: 017_release_1_3.rst
