@@ -976,7 +976,8 @@ starts. The run records give the router's own crossings at these cuts.
 In run 016, and in run 017 with the same layouts, the head ends its
 global routing with no overflow. The lane's first global route has none,
 and its repairs on the global routes leave 2 tracks; a whole new global
-route of the repaired lane leaves the same 2 (run 017). The top's first global route leaves 15 tracks (129 in the
+route of the repaired lane leaves the same 2, and a trial with a partial
+placement blockage over that spot left 1 beside it (run 017). The top's first global route leaves 15 tracks (129 in the
 released top), one track over on each edge, in the band west of the head,
 and its repairs leave 44 there. Detailed routing clears both with no DRC
 error. Both misses stand in the pending list with their attempts.

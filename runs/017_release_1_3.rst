@@ -207,8 +207,8 @@ Its cases reject a moved pin, a pin on another layer, a renamed pin, a
 larger outline, a changed direction, a missing macro and an unreadable
 rectangle (``make check-handoff-pins-case``, in CI).
 
-Lane overflow, second attempt
------------------------------
+Lane overflow, second and third attempts
+----------------------------------------
 
 A whole new global route of the lane's repaired netlist (its
 5_1_grt.odb, the flow's layers and capacity adjustment of 0.15), in a
@@ -218,7 +218,24 @@ the repairs' cells and wires and not from the incremental route. Both
 edges lie at x 49 to 54 um, y 34 to 35 um; the window of x 44 to 60 um
 and y 30 to 39 um around them holds 581 logic cells, 15 repair buffers
 and no hold buffer. The first route of the same placement has no
-overflow. No third attempt was made.
+overflow.
+
+The third attempt lowered the placement density there. In a trial build
+of the lane alone, from commit 22b3151 in a separate checkout and build
+folder, not kept, the lane's floorplan script ended with a partial
+placement blockage::
+
+  set units [$block getDbUnitsPerMicron]
+  set trial_blockage [odb::dbBlockage_create $block [expr {45 * $units}] [expr {30 * $units}] [expr {60 * $units}] [expr {39 * $units}]]
+  $trial_blockage setMaxDensity 50
+
+A first try from x 44 um stopped detailed placement (DPL-0033): 17 tap
+cells of the column at x 44.8 um stood under it. From x 45 um the lane
+went through global routing with 1 track over on 1 edge after the first
+route and 1 at the end, at x 40 to 41 um, y 27 to 28.5 um: next to the
+blockage, where the cells that it pushed out stand. The repairs put in
+586 hold buffers, as before, and setup at SS read +10.5 ps on the global
+routes. It missed, and the released lane's settings stay as they are.
 
 Release bars
 ------------
@@ -255,7 +272,7 @@ Not run or unmet
 
 - Global-route overflow at the end of the base revision's global routing:
   lane 2 and top 44 tracks, which detailed routing clears (signoff/pending,
-  two attempts at the lane, five at the top).
+  three attempts at the lane, the best 1 track, and five at the top).
 - Sign-off with its release bars for the released revisions' levels that
   are not in the table above: they had not ended when this record was
   written.
