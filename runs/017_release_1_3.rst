@@ -260,12 +260,22 @@ Released revisions' release bars
 run's build after the base revision's, each with its own ``--out``. Those
 that ended before this record was written:
 
-=============  ============  ======  ========================================  =====
+=============  ============  ======  ========================================  =======
 Configuration  Verdict       Passed  Not applicable                            Time
-=============  ============  ======  ========================================  =====
+=============  ============  ======  ========================================  =======
 mre_lane       SIGNOFF PASS  29      frozen, antenna, rebuilt, levels, faults  360 s
 mre_head       SIGNOFF PASS  30      antenna, rebuilt, levels, faults          174 s
-=============  ============  ======  ========================================  =====
+mre_top        SIGNOFF PASS  30      frozen, antenna, rebuilt, faults          1,433 s
+mre_lane_940   SIGNOFF PASS  30      antenna, rebuilt, levels, faults          349 s
+mre_head_940   SIGNOFF PASS  30      antenna, rebuilt, levels, faults          162 s
+mre_top_940    SIGNOFF PASS  31      antenna, rebuilt, faults                  1,351 s
+mre_lane_940p  SIGNOFF PASS  30      antenna, rebuilt, levels, faults          414 s
+mre_head_940p  SIGNOFF PASS  30      antenna, rebuilt, levels, faults          214 s
+=============  ============  ======  ========================================  =======
+
+Every one of them gave SIGNOFF PASS, with the check counts of run 015's
+release bars. The last, ``mre_top_940p``, was still running when this
+record was written.
 
 Not run or unmet
 ----------------
@@ -273,9 +283,8 @@ Not run or unmet
 - Global-route overflow at the end of the base revision's global routing:
   lane 2 and top 44 tracks, which detailed routing clears (signoff/pending,
   three attempts at the lane, the best 1 track, and five at the top).
-- Sign-off with its release bars for the released revisions' levels that
-  are not in the table above: they had not ended when this record was
-  written.
+- Sign-off with its release bars of ``mre_top_940p``: still running when
+  this record was written.
 - The mutant survivors listed in runs 015 and 016 stand.
 
 The base revision's layout as this run drew it, spare groups in red and,
