@@ -258,7 +258,7 @@ Released revisions' release bars
 ``signoff run signoff/LEVEL.toml --release``, then the same for
 ``LEVEL_940.toml`` and ``LEVEL_940p.toml``, ran one at a time in this
 run's build after the base revision's, each with its own ``--out``. Those
-that ended before this record was written:
+that ended before this record was written, all nine:
 
 =============  ============  ======  ========================================  =======
 Configuration  Verdict       Passed  Not applicable                            Time
@@ -271,11 +271,11 @@ mre_head_940   SIGNOFF PASS  30      antenna, rebuilt, levels, faults          1
 mre_top_940    SIGNOFF PASS  31      antenna, rebuilt, faults                  1,351 s
 mre_lane_940p  SIGNOFF PASS  30      antenna, rebuilt, levels, faults          414 s
 mre_head_940p  SIGNOFF PASS  30      antenna, rebuilt, levels, faults          214 s
+mre_top_940p   SIGNOFF PASS  31      antenna, rebuilt, faults                  1,541 s
 =============  ============  ======  ========================================  =======
 
 Every one of them gave SIGNOFF PASS, with the check counts of run 015's
-release bars. The last, ``mre_top_940p``, was still running when this
-record was written.
+release bars.
 
 Not run or unmet
 ----------------
@@ -283,8 +283,6 @@ Not run or unmet
 - Global-route overflow at the end of the base revision's global routing:
   lane 2 and top 44 tracks, which detailed routing clears (signoff/pending,
   three attempts at the lane, the best 1 track, and five at the top).
-- Sign-off with its release bars of ``mre_top_940p``: still running when
-  this record was written.
 - The mutant survivors listed in runs 015 and 016 stand.
 
 The base revision's layout as this run drew it, spare groups in red and,
