@@ -114,7 +114,11 @@ still ends with overflow at its lane and top, which DR13 covers.
        outstanding.
      - reset run (passed): a backlog of k = 4 work holds a table read, the reset is asserted, and another address is accessed
        in the first cycle after the release. The data are checked, and no
-       response is lost or repeated.
+       response is lost or repeated. The 940 ps base revision's reset run
+       also cuts a table read held in the core behind k = 4 work with the
+       shortest AXI reset, while a read of another entry waits through the
+       reset. That read must be taken only after the old one has completed
+       and must return its own entry (run 018).
    * - DR7
      - The lanes' north edges lay on the die's north edge, so the 168
        copy ports met lane pins with no top buffer between them, which the

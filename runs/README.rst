@@ -299,6 +299,20 @@ setup uncertainty, with ideal clocks before the clock tree.
      - 98,450 design and 2,318 spare cells
      - `017 release 1.3`_
 
+   * - 018
+     - 445d90d
+     - every level
+     - the 940 ps base revision's bench with three tests for surviving
+       mutants; ``make signoff-940b`` laid out every level again with
+       the same DEFs as run 017 and passed, SIGNOFF PASS at every level
+     - 940b: +0.8, +31.9, +20.5; flat +1.4
+     - 0
+     - 940b: +1.8, +2.3, +6.4 FF; flat +6.6
+     - 940b: 2, 0, 44 (first route 0, 0, 15)
+     - pass
+     - 98,450 design and 2,318 spare cells
+     - `018 base bench`_
+
 .. _001 first placement: 001_first_placement.rst
 .. _002 top scan ports: 002_top_scan_ports.rst
 .. _003 every level placed: 003_every_level_placed.rst
@@ -316,3 +330,4 @@ setup uncertainty, with ideal clocks before the clock tree.
 .. _015 release 1.2: 015_release_1_2.rst
 .. _016 base 940b: 016_base_940b.rst
 .. _017 release 1.3: 017_release_1_3.rst
+.. _018 base bench: 018_base_bench.rst
