@@ -153,7 +153,9 @@ $(BASE_HOME)/$(1)/final.def: $(call base_final,$(1))/6_final.odb
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call base_rules,$(level))))
 
-# each corner's views of a routed partition, one session a corner
+# Each corner's views of a routed partition, one session a corner. A view whose content is
+# unchanged keeps its date, because the flow's own stages of the top follow the dates of the
+# partitions' abstracts and timing views.
 .PHONY: $(foreach level,$(PARTITIONS),views-940b-$(level))
 $(foreach level,$(PARTITIONS),views-940b-$(level)): views-940b-%: $(BASE_HOME)/%/views/%.lef
 $(eval $(call content_sum_rule,views,flow/common/views.tcl))
@@ -161,8 +163,14 @@ $(BASE_HOME)/%/views/%.lef: $(BASE_HOME)/%/final.def $(call content_sum,views)
 	mkdir -p $(dir $@)
 	awk '/^NETS/,/^END NETS/' $< | grep -q ' M6 ' \
 	  && { echo "views: $* has signal wires on M6, which its abstract leaves open"; exit 1; } || true
+	rm -rf $(dir $@)new
+	mkdir -p $(dir $@)new
 	$(foreach corner,fast typical slow,$(call pnr_script,flow/common/views.tcl,LEVEL=$* VIEW_CORNER=$(corner) \
-	  FINAL_DB=$(call base_results,$*)/6_final.odb VIEW_DIR=$(abspath $(dir $@)) CORE_PERIOD=$(BASE_PERIOD)) || exit 1;)
+	  FINAL_DB=$(call base_results,$*)/6_final.odb VIEW_DIR=$(abspath $(dir $@))/new CORE_PERIOD=$(BASE_PERIOD)) || exit 1;)
+	for view in $(dir $@)new/*; do \
+	  cmp -s $$view $(dir $@)$$(basename $$view) && rm $$view || mv $$view $(dir $@); \
+	done
+	rmdir $(dir $@)new
 
 include $(BASE)/checks.mk
 include $(BASE)/trial/trial.mk
