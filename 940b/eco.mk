@@ -29,8 +29,8 @@ $(BASE_ECO_HOME)/6_final.odb: private FLOW_THREADS = $(FLOW_THREADS_mre_top)
 
 .PHONY: eco-940b-mre_top
 eco-940b-mre_top: $(BASE_ECO_HOME)/6_final.odb
-$(eval $(call content_sum_rule,eco,eco/round.tcl $(BASE)/eco.mk $(BASE_PARTITION_VIEWS),$(BASE_PARTITION_VIEW_LIBS)))
-$(BASE_ECO_HOME)/6_final.odb: $(call base_results,mre_top)/6_final.odb $(SEQ_LIBS) $(call content_sum,eco)
+$(BASE_ECO_HOME)/6_final.odb: $(call base_results,mre_top)/6_final.odb eco/round.tcl $(BASE)/eco.mk $(SEQ_LIBS) \
+    $(BASE_PARTITION_VIEWS)
 	rm -rf $(BASE_ECO_HOME)
 	mkdir -p $(BASE_ECO_HOME) $(BASE_HOME)/mre_top/logs/asap7/mre_top/$(BASE_ECO)
 	$(call pnr_script,eco/round.tcl,ECO_LEVEL=mre_top ECO_START_DB=$(call base_results,mre_top)/6_final.odb \
