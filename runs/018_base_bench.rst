@@ -175,6 +175,26 @@ version ties:
 .. image:: img/017_mre_top_940b.png
    :width: 480
 
+A build that follows content
+----------------------------
+
+The stages follow the dates of their inputs, so a fresh checkout of the
+same sources, whose files all carry new dates, lays every level out
+again. This is how the run above came to lay out the base revision again.
+A trial made the base revision's synthesis, layout stages, views and
+post-route stage depend on sums of their inputs' content instead (commits
+60965d0 and 0a9f27d), in a clean clone. From an empty build it gave run
+017's final DEFs in 7 minutes, and with every source given a new date it
+laid nothing out again. A comment added to the head's backend settings
+then laid out the head again, as it should, but the top came out
+different: its finish stage starts the flow's own make, which follows the
+dates of project scripts such as the top's floorplan script, and that
+make ran the top again from floorplan on its backend settings (14,943
+cells in the post-route stage, against 13,386). Commit de7cb11 undoes the
+trial, and the build follows dates as in release 1.3. A build by content
+must also hold the flow's own stages to their recorded inputs, which was
+not done.
+
 Not run
 -------
 
