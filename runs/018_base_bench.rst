@@ -163,6 +163,11 @@ with their bad inputs, flat timing and the IR split passed, with run
    check-flat: SS: core_clk skew 50.277 ps (at most 100), ok
    check-flat: FF: hold slack 6.621 ps (at least 0) from s_axi_awaddr[8] to u_axi.write_address_q[6]$_DFF_P_/D, 0 endpoints failing, ok
 
+Sign-off with its release bars (``signoff run signoff/LEVEL_940b.toml
+--release``, one level at a time, each with its own ``--out``) then gave
+SIGNOFF PASS at the lane, head and top with 30, 30 and 31 checks, as in
+run 017.
+
 The layout, as in run 017, spare groups in red and, at the top, the
 version ties:
 
@@ -198,7 +203,7 @@ not done.
 Not run
 -------
 
-``make signoff`` of all four revisions, sign-off with its release bars and
-``make handoff`` were not run again. The released revisions build from
+``make signoff`` of all four revisions, the released revisions' release
+bars and ``make handoff`` were not run again. The released revisions build from
 nothing that changed, and the base revision's results are those of run
 017 but for its bench.
