@@ -9,9 +9,9 @@ constraint and layout file are unchanged.
 
 ``make signoff-940b`` then ran in the working checkout at commit 445d90d,
 on 4 threads for the partitions and 8 for the top, from 07:43 to 08:25
-UTC, and exited with status 0. The lane's layout inputs were dated after
-its database, so make laid out every level again, with the top's
-post-route stage. The inputs were the same as release 1.3's, and so were
+UTC, and exited with status 0. Make found the lane's layout older than
+some of its inputs by date, which input was not traced, and laid out
+every level again, with the top's post-route stage. The inputs were the same as release 1.3's, and so were
 the results: the final DEFs of all three levels, the lane's abstract and
 the top's netlist are byte for byte those of run 017's clean build. The
 layout pictures drawn from them (``make image-940b``) are run 017's, byte
