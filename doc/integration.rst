@@ -74,7 +74,9 @@ its clock must run while it is asserted. Hold each reset low for at least
 the base revision). The releases can come in either order.
 
 Inside the block the reset registers that feed the logic go low on the
-fourth edge after the pin falls and high on the sixth edge after it rises.
+fourth core_clk edge after ``core_rst_n`` falls and high on the sixth edge
+after it rises, and on the third and the fifth axi_clk edge after
+``axi_rst_n`` falls and rises.
 The outcome of a reset of one domain alone is given in *Kuantan-MRE ports
 and registers*, section Resets. Two points concern the chip:
 

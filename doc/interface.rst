@@ -136,7 +136,7 @@ Top-level ports
      - in
      - 16
      - axi_clk
-     - read address
+     - read address (byte address, bits 1:0 ignored)
    * - ``s_axi_arvalid``, ``s_axi_arready``
      - in, out
      - 1
@@ -392,7 +392,8 @@ In every cycle the counter becomes
 ``(load ? load_value : counter) + returned - sent``
 
 where ``returned`` is 1 on edge X + 1 when ``cpyN_credit`` is high on
-edge X, and ``sent`` is 1 when a copy leaves. A
+edge X, and ``sent`` is 1 on the edge that loads the lane's copy
+register, the edge before the one that samples ``cpyN_valid`` high. A
 credit returned in the cycle that a copy is sent leaves the counter
 unchanged. Software loads each counter once after power-up with the
 free space of its egress buffer (at most 63), while the egress pipe is
@@ -450,9 +451,10 @@ it, and after every descriptor granted before it.
 A write to a table that is kept in every lane writes all four copies. A
 read of such a table returns the copy of the lane named by
 TBL_ADDR.LANE. Ids 6 and 7 are reserved: a write does nothing and a read
-returns 0. The AXI port answers an operation on a reserved id itself,
-without sending it to the core, within 8 axi_clk edges of taking it. Unused data bits of a write are ignored and read back as 0,
-except in MEMBERS_HI, whose 64 bits are all kept. A count above MEMBERS
+returns 0. The top's table path answers an operation on a reserved id
+itself, without sending it to the head or the lanes, within 8 axi_clk
+edges of taking it. Unused data bits of a write are ignored and read
+back as 0, except in MEMBERS_HI, whose 64 bits are all kept. A count above MEMBERS
 is kept as written and acts as MEMBERS. A read of COPY_CREDIT returns
 the counter's value when the read reaches the lane.
 
@@ -487,7 +489,8 @@ Registers
 
 Addresses are byte addresses. Every register is 32 bits wide. A read of
 an address not listed returns 0 and a write to it does nothing, both with
-an OKAY response.
+an OKAY response. Bits outside the listed fields read 0, and writes to
+them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -508,7 +511,10 @@ an OKAY response.
      - CTRL
      - RW
      - core
-     - bit 0 ENABLE: ingress ports may accept; 0 after a core reset
+     - bit 0 ENABLE: ingress ports may accept; 0 after a core reset.
+       Clearing ENABLE stops the ingress links alone, and descriptors
+       already taken are replicated. No descriptor is transferred after
+       the write response of a CTRL write that clears ENABLE.
    * - 0x0008
      - STATUS
      - RO
@@ -563,7 +569,10 @@ an OKAY response.
      - core
      - bit i clears COUNTER[i]
 
-Read-write registers take the byte strobes. A write to a read-only
+Read-write registers take the byte strobes. Write-only registers ignore
+the byte strobes: any write to TBL_WRITE starts a table write, and a
+write to COUNTER_CLEAR acts on all its data bits. A read of a write-only
+register returns 0. A write to a read-only
 register does nothing and is answered OKAY. The axi-domain registers are
 cleared by the AXI reset. CTRL and the counters are in the core domain
 and are cleared by the core reset alone. A table read whose response an
@@ -594,7 +603,12 @@ ingress link, COPY_OUT copies sent by the lane, NO_MEMBER LAG slots with
 no live member (once per slot, not per lane; a pruned slot is not
 counted), and GROUP_INVALID
 descriptors of an invalid group. A clear and an increment in the same
-cycle leave the counter at 1. A core reset clears every counter.
+cycle leave the counter at 1. A COUNTER_CLEAR taken on axi_clk edge T
+clears the transfers and copies sampled at the pins before edge T and
+keeps those sampled from T on. For a descriptor granted at once,
+GROUP_INVALID counts as if sampled on edge A + 3, and NO_MEMBER for its
+j-th resolved slot on edge A + 7 + j, correspondingly later when it
+waits. A core reset clears every counter.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -620,6 +634,8 @@ Where requests meet
      - Both are counted on top of the loaded value.
    * - TBL_WRITE and TBL_READ starting in the same cycle
      - The write goes to the core first.
+   * - TBL_READ taken in the same cycle as a write of TBL_ADDR
+     - The read uses the address from before the write.
 
 Resets
 ------
@@ -638,15 +654,20 @@ A reset must be held low for at least 4 cycles of its own clock.
      - The head's FIFOs, the lanes' queues and pipelines, the counters and
        CTRL are cleared, and descriptors and copies in flight are lost.
        ``ingN_ready`` and ``cpyN_valid`` are low, and the AXI port holds
-       its ready outputs low. A table access outstanding in the core is
-       answered with SLVERR. Tables, member counts and copy credit
-       counters are kept, and the counters go on counting returned
-       credits. After the reset, ``ingN_ready`` stays low until CTRL.ENABLE
-       is set again.
+       its ready outputs low. Every table access that the AXI port has
+       taken and not yet answered, reserved ids included, is answered
+       with SLVERR. A table read answered SLVERR returns 0 and leaves
+       TBL_RDATA0 and TBL_RDATA1 unchanged. A table write answered SLVERR
+       may or may not have been applied, alike in every lane. Accesses to
+       CTRL and the counters are answered OKAY. Tables, member counts and
+       copy credit counters are kept, and the counters go on counting
+       returned credits. After the reset, ``ingN_ready`` stays low until
+       CTRL.ENABLE is set again.
    * - AXI reset alone
      - The AXI port accepts nothing, and its registers are cleared. The
        core goes on replicating. A table operation that is outstanding in
-       the core completes there, and its response is dropped. After the
+       the core completes there, and its response is dropped. One that the
+       AXI port took while another was outstanding may be lost. After the
        reset, the AXI ready outputs stay low until no table operation is
        outstanding.
    * - both

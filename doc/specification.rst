@@ -621,12 +621,15 @@ A partition registers ``rst_n`` once more at its pins, as it does every
 input, and clears its logic from that register. The top's own logic must
 be reset from a register at the same depth, so that every register of a
 domain sees the start and the end of a reset on the same edge. The
-registers that clear the logic go low on the fourth edge after the reset
-pin falls and high on the sixth edge after it rises. The ready outputs of
-a partition take both ``rst_n`` and its own reset register, so they fall no
-later than the logic behind them is cleared. The AXI reset is built the
-same way in the axi_clk domain. In shift mode ``test_mode`` bypasses the
-synchronizers.
+registers that clear the core logic go low on the fourth core_clk edge
+after ``core_rst_n`` falls and high on the sixth edge after it rises. The
+ready outputs of a partition take both ``rst_n`` and its own reset
+register, so they fall no later than the logic behind them is cleared. The
+AXI reset has the synchronizer and the two plain registers in the axi_clk
+domain, and one reset register, ``axi_reset_n``, since that domain has no
+partition: it goes low on the third axi_clk edge after ``axi_rst_n`` falls
+and high on the fifth edge after it rises. In shift mode ``test_mode``
+bypasses the synchronizers.
 
 The reset does not clear the SRAM tables, the member counts, the copy
 credit counters or their credit-return registers, nor data registers whose
