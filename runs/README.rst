@@ -312,6 +312,19 @@ setup uncertainty, with ideal clocks before the clock tree.
      - pass
      - 98,450 design and 2,318 spare cells
      - `018 base bench`_
+   * - 019
+     - 9d8b93a
+     - mre_top
+     - a simulation probe of when the counters count and clear, on the RTL
+       of every revision; the figures agree with the RTL, and the bench's
+       counter check fails after a clear with descriptors waiting
+     - not laid out
+     - not laid out
+     - not laid out
+     - not laid out
+     - not laid out
+     - not laid out
+     - `019 counter probe`_
 
 .. _001 first placement: 001_first_placement.rst
 .. _002 top scan ports: 002_top_scan_ports.rst
@@ -331,3 +344,4 @@ setup uncertainty, with ideal clocks before the clock tree.
 .. _016 base 940b: 016_base_940b.rst
 .. _017 release 1.3: 017_release_1_3.rst
 .. _018 base bench: 018_base_bench.rst
+.. _019 counter probe: 019_counter_probe.rst
