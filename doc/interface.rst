@@ -454,8 +454,8 @@ TBL_ADDR.LANE. Ids 6 and 7 are reserved: a write does nothing and a read
 returns 0. The top's table path answers an operation on a reserved id
 itself, without sending it to the head or the lanes, within 8 axi_clk
 edges of taking it. Unused data bits of a write are ignored and read
-back as 0, except in MEMBERS_HI, whose 64 bits are all kept. A count above MEMBERS
-is kept as written and acts as MEMBERS. A read of COPY_CREDIT returns
+back as 0, except in MEMBERS_HI, whose 64 bits are all kept. A count
+above MEMBERS is kept as written and acts as MEMBERS. A read of COPY_CREDIT returns
 the counter's value when the read reaches the lane.
 
 LAG list entry
@@ -572,8 +572,8 @@ them are ignored.
 Read-write registers take the byte strobes. Write-only registers ignore
 the byte strobes: any write to TBL_WRITE starts a table write, and a
 write to COUNTER_CLEAR acts on all its data bits. A read of a write-only
-register returns 0. A write to a read-only
-register does nothing and is answered OKAY. The axi-domain registers are
+register returns 0. A write to a read-only register does nothing and is
+answered OKAY. The axi-domain registers are
 cleared by the AXI reset. CTRL and the counters are in the core domain
 and are cleared by the core reset alone. A table read whose response an
 AXI reset dropped leaves TBL_RDATA0 and TBL_RDATA1 as the reset left
